@@ -322,7 +322,12 @@ whose valid bit is 0.
 
 Both halves of one chunk carry the same chunk number and start of flit, and
 the same lane sequence. The link layer starts both lane sequences at 0 when
-our receive ready rises. Lane B may lead or trail lane A by up to three
+our receive ready rises. Our transmit lane sequences start at 0 after a core
+reset and then run on, and the two transmit lanes always carry the same value.
+
+The chunks of a flit must arrive in order. A start of flit is always taken. A
+chunk whose number is not the next one of the open flit is dropped without a
+count, which is also how the rest of a flit cut by a lane reset disappears. Lane B may lead or trail lane A by up to three
 cycles (the lane skew we accept). A half chunk whose partner arrives with
 another lane sequence is an alignment error: both halves are dropped and
 counted in ALIGN_ERRORS.
@@ -338,7 +343,9 @@ edge. Both forwarded clocks run at all times, in core reset too.
 Crossbar interface
 ------------------
 
-``xbo_valid`` and ``xbi_valid`` mark a chunk in the cycle. Crossbar sideband:
+``xbo_valid`` and ``xbi_valid`` mark a chunk in the cycle. Once the
+crossbar's active level falls it must stay low for at least three cycles, the
+time we need to complete a message cut by it. Crossbar sideband:
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +620,9 @@ Lane reset handling (either lane):
   stayed empty for 32 core cycles (one credit round trip). Credits then
   follow the flow-control rules, so exactly the free buffer space is granted.
 * Both lanes' half chunks are dropped from the assertion of the reset until
-  ready rises. Header slots in them are counted in DROP_COUNT.
+  ready rises. Header slots in the half chunks that were received and then
+  dropped are counted in DROP_COUNT. Half chunks that arrive on a lane while
+  that lane is in reset are never received and are not counted.
 * A message whose header has passed the unpacker but whose data slots are cut
   off is completed with filler data slots (all zeros, chunk poison set), and
   counted in CUT_COUNT. The cut flit occupies one flit of buffer space until
