@@ -332,6 +332,8 @@ cycles (the lane skew we accept). A half chunk whose partner arrives with
 another lane sequence is an alignment error: both halves are dropped and
 counted in ALIGN_ERRORS.
 
+The forwarded receive clocks run at all times, through a lane reset too.
+
 Receive timing: data is valid at our pins from 130 ps before to 130 ps after
 the lane's forwarded rising edge, and is captured on that edge.
 
@@ -429,6 +431,16 @@ Rules for both ends of every direction:
   for every flit of free space in its buffer, and afterwards one credit for
   every flit that leaves its buffer. A credit that falls due while the pair is
   false is not sent, since the next issue of free space covers it.
+* A receiver closes a flit that is still open when its sender's active level
+  falls, as a cut flit (see lane reset handling), so that flit returns its
+  credit once it drains. While the link layer's active level is low our
+  receive ready is low and both receive lanes are discarded, with the same
+  recovery as after a lane reset.
+* A partner holds its ready or active level low for at least 32 cycles (one
+  credit round trip) once it has lowered it, starts no flit later than 23
+  cycles after our ready level falls at its pins, and never sends a credit
+  ahead of the rise of the ready level it belongs to (the same cycle is
+  allowed).
 * Our receive buffers hold 32 flits each. A flit that is partly buffered,
   such as a flit cut by a lane reset, occupies one flit until its last
   buffered slot leaves, and then returns its credit.
@@ -530,7 +542,8 @@ lower ``reg_ack``. A new request may start once ``reg_ack`` is low.
      - CUT_COUNT
      - RC
      - 0
-     - messages completed with filler slots after a lane reset
+     - fabric-ward messages completed with filler slots after a lane reset or
+       while the link layer was inactive
    * - 0x0030
      - DROP_COUNT
      - RC

@@ -1,0 +1,182 @@
+Lilac-FRM design review
+=======================
+
+The plan was reviewed before design work by reviewers who had taken no part in it and saw only
+the requirements and the plan. They worked concrete cases through it and reported each fault with
+the case that shows it. DR-1 to DR-19 come from that review. DR-20 to DR-23 come from a second
+reading of the plan, and each of them also fails a seeded bug in the credit loop model (Credit
+loop model, section Counterexamples). The specification carries every fix. Bench runs are
+``+test=NAME`` runs of ``tb/lilac_frm_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - A one-cycle stall (a table write or a crossbar credit gap) in the last chunk cycle of a lone
+       flit leaves chunk 3 alone in write staging. The 64x256 has no bit mask, so the chunk waits
+       for a partner that never comes, or a later chunk passes it.
+     - The buffer is one in-order FIFO. A head queue of four chunks in flops comes first and the
+       memory is used only while the head queue is full. A staged chunk moves to the head as soon
+       as the memory holds nothing older, and the bypass is used only with the whole FIFO empty.
+       Descriptor halves have their own write masks.
+     - ``table_writes`` (a write in each of the four chunk cycles of a lone flit), ``directed``
+       (a one-cycle credit gap in each)
+   * - DR-2
+     - serious
+     - After one stall at line rate the buffer never empties again, so every chunk takes the
+       memory path and latency rises to 17 to 21 cycles.
+     - The head queue above. A stall of s cycles costs s cycles, and the latency table counts it
+       (17 for the first flit after a table write).
+     - ``workload`` (latency phase with the first flit after a table write)
+   * - DR-3
+     - serious
+     - Sparse host chunks (three long headers and a short one, then two short headers and two
+       empty slots) give 4.44 to 4.5 cycles per PBR flit at W = 8, because the window banks only
+       W - 4 slots.
+     - The unpacker and the classifier drop empty slots and pack occupied ones four to a buffered
+       chunk.
+     - ``workload`` (mix with empty slots and long headers, ``fwd_cycles_per_flit`` at most 4.0)
+   * - DR-4
+     - serious
+     - At W = 6 a stream of writes runs at 4.67 cycles per PBR flit, so sizing by cell count
+       alone could pick a W that misses the rate.
+     - W is chosen within 7 to 12 (planned 8). The calculation for W = 6 and 7 is in the
+       specification, section Throughput.
+     - ``workload`` at the chosen W, with a write stream in its mix
+   * - DR-5
+     - serious
+     - Chunks with no occupied slot count as waiting input, so a lone header waits behind three
+       empty chunks and later flits (26 cycles against 18).
+     - Packing removes empty chunks. Input waits only when a buffered chunk holds a slot.
+     - ``workload`` (latency phase with one short header per host flit, back to back)
+   * - DR-6
+     - serious
+     - Nothing closes a flit. A lone response at idle goes out as chunk 0 and chunks 1 to 3 never
+       follow, while both partners take whole flits.
+     - With no input waiting the window pads and sends empty chunks until the flit ends. A
+       message arriving meanwhile takes the next chunk. Every flit is four chunks.
+     - ``directed`` (one message in each direction at idle)
+   * - DR-7
+     - serious
+     - A flit of 16 long headers widens to eight output chunks and its last message waits four
+       cycles in the window. With two wire stages that reached 18 cycles with no margin.
+     - The table address comes from the head queue or straight from the unpacker, and there is
+       one wire stage. The worst message is 16 cycles.
+     - ``workload`` (latency phase with a flit of 16 address-routed reads at idle)
+   * - DR-8
+     - serious
+     - Latency taken from the saturated workload measures about 128 chunks of queueing, so the
+       target reads as missed although the requirement excludes backpressure.
+     - ``rx_latency_cycles`` comes from a phase whose output stays below saturation, and the
+       specification states that condition.
+     - ``workload`` (``rx_latency_cycles`` at most 18)
+   * - DR-9
+     - serious
+     - A reset of lane A alone clears our transmit credits, and the link layer, not reset, never
+       sends them again, so transmit stops. Credit bits can also be lost, or the Gray counter can
+       jump by more than one step.
+     - The lane A side channel is reset by the core reset only, and the forwarded clocks run
+       through a lane reset. This is agreed with the link layer (integration notes).
+     - ``rx_a_reset`` (both directions in mid-traffic, transmit credits balance), counterexample
+       C5
+   * - DR-10
+     - serious
+     - A lane reset either lets a port in reset accept flits, or grants credits again for flits
+       still on the lanes and overruns a buffer that nothing ahead can stall.
+     - Receive ready is low during a lane reset and until both FIFOs have been empty for one
+       round trip (32 cycles). Then exactly the free space is granted.
+     - ``rx_a_reset``, ``rx_b_reset`` (buffer near full, an access in the first cycle after the
+       reset), counterexample C7
+   * - DR-11
+     - serious
+     - A lane reset cuts chunk 2 after chunks 0 and 1 have passed the aligner, so the flit cannot
+       be dropped whole, and a header without its data shifts every later slot at the crossbar.
+     - Drops are at message level. An open message is completed with zero filler slots and
+       poison, and later messages of the flit are dropped and counted.
+     - ``rx_a_reset``, ``rx_b_reset`` (a lane reset inside the data slots of a write)
+   * - DR-12
+     - serious
+     - A register write in the first cycle after a core reset is acknowledged and then wiped by
+       the table init 200 cycles later.
+     - Until the init ends the bridge takes no request, as if core were still in reset.
+     - ``core_reset`` (a table write and read in the first mgmt cycle after the reset)
+   * - DR-13
+     - serious
+     - A capture flop 25 ps early (within the skew target) with its data 40 ps late (within the
+       matching target) leaves -11 ps of setup in the 130 ps receive window at SS.
+     - Each data input is matched to its own capture flop's clock, arriving 0 to 40 ps ahead of
+       it (aim 20 ps).
+     - lane report script (data-to-clock per flop, lane and corner), sign-off port budgets
+   * - DR-14
+     - serious
+     - A long PBR header may straddle a chunk boundary at the crossbar input, so strip cannot
+       rebuild the host header from one chunk.
+     - Strip keeps a one-slot carry register and waits for the extension.
+     - ``directed`` (host-ward long headers at every slot position, with the next chunk late)
+   * - DR-15
+     - serious
+     - If the transmit sideband flops were gated on valid, or an idle lane's clock stopped, the
+       link layer would see a stuck credit bit and overrun, or stop after 32 flits.
+     - Lane A's sideband flops load every cycle, the credit is a one-cycle pulse, and the
+       forwarded clocks never stop.
+     - ``directed`` (a forward burst of more than 32 flits with no host-ward traffic)
+   * - DR-16
+     - minor
+     - A W-way multiplexer per window slot is the wrong size, so the cell estimate used to pick W
+       is off.
+     - Each window slot's multiplexer has only the sources it can receive, about ten at any W.
+     - first synthesis cell count per W (runs/)
+   * - DR-17
+     - minor
+     - The elastic FIFO writer never checks full, so a lane skew of more than about three cycles
+       overruns silently.
+     - The accepted skew is stated (three cycles), the writer tests full, and overruns are
+       counted.
+     - ``directed`` (lane skew at the limit)
+   * - DR-18
+     - minor
+     - It is not stated whether a table write applies to messages that arrive after it or to
+       those looked up after it.
+     - It applies to every message looked up after it.
+     - ``table_writes`` (writes during traffic, checked against the reference model)
+   * - DR-19
+     - rejected
+     - The crossbar outputs were said to miss the 445 ps budget with 350 ps of insertion.
+     - No fault. Sign-off counts port budgets from the mean clock arrival at the port registers,
+       so the insertion cancels. The port registers must sit within 30 ps of that mean.
+     - sign-off port budgets, clock report
+   * - DR-20
+     - serious
+     - A core reset alone clears all our send credits, while the crossbar and the link layer, not
+       reset, keep ready high and never issue their space again, so both outputs stop.
+     - Every sender drives an active level in a spare sideband bit (bit 12 of ``xbo_side`` and
+       ``xbi_side``, bit 13 of ``rx_a`` and ``tx_a``). The receiver issues its free space again
+       each time that level rises.
+     - ``core_reset`` (mid-traffic, both outputs resume at full rate), counterexample C1
+   * - DR-21
+     - serious
+     - A host flit without messages writes no buffered chunk, so its credit never returns and
+       the link layer stops after 32 such flits.
+     - A flit that ends with nothing pending writes an empty buffered chunk carrying the flit-end
+       mark.
+     - ``random`` (empty flits in the mix), counterexample C2
+   * - DR-22
+     - serious
+     - The forwarded clock stopped during a core reset, so the link layer never saw our ready
+       fall. It kept its old credits and took our new free space on top of them.
+     - The forwarded clocks run at all times, and valid and ready are driven low in reset.
+     - ``core_reset`` (the link layer model sees ``tx_a`` bits 12 and 13 low), counterexample C3
+   * - DR-23
+     - serious
+     - A lane reset under crossbar backpressure loses one receive credit per reset. The cut flit
+       is still buffered when ready rises, so it is not counted as free, and it returns no credit
+       when it drains.
+     - A cut flit occupies one flit until its last slot drains and then returns its credit.
+     - ``rx_a_reset``, ``rx_b_reset`` (with the crossbar withholding credits), counterexample C4

@@ -1,0 +1,813 @@
+Lilac-FRM specification
+=======================
+
+Lilac-FRM is the flit reformatter of one switch port. Toward the fabric it takes 256-byte
+host-routed (HBR) flits from the port's link layer on two receive lanes, looks up a 12-bit
+destination port ID (DPID) for every message, widens each header to port-based-routed (PBR) form
+and repacks the messages into PBR flits for the crossbar. Toward the host it takes PBR flits from
+the crossbar, strips the port IDs and repacks the messages into host flits for two transmit lanes.
+Each direction carries one flit every four cycles at 1.125 GHz (T = 888.9 ps). There are 32
+copies per switch, each about 50,000 placed cells and fourteen SRAM macros in ASAP7.
+
+What is seen at the ports and in the registers is given in the interface document (Lilac-FRM
+interface), which is the reference for every field, code and register. These notes give the
+structure behind it, the rules that the structure keeps, and the derivation of the main sizes,
+budgets and margins.
+
+Formats
+-------
+
+A slot is 128 bits, a chunk is four slots (512 bits) and a flit is four chunks. A lane carries
+half a chunk per cycle, 256 data bits and 16 sideband bits, and the link layer has already
+removed the flit header, CRC and FEC, so all 16 slot positions carry messages. The slot kinds,
+channels, header fields and the two PBR header forms are those of the interface document
+(sections Slots, chunks and flits, and PBR header forms).
+
+Inside the block a chunk is carried in two further forms.
+
+A buffered chunk holds up to four occupied slots packed from slot 0, with the empty slots of the
+host or crossbar chunk removed. Every buffered chunk travels with a 32-bit descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - slot kinds, two bits per slot
+   * - [15:8]
+     - output size of each slot (0, 1 or 2)
+   * - [16]
+     - flit-end mark, the last slot of an accepted flit is in this chunk
+   * - [19:17]
+     - occupied slot count (0 to 4)
+   * - [22:20]
+     - header count
+   * - [26:23]
+     - total output size (0 to 8)
+   * - [27]
+     - poison, the chunk holds a filler data slot
+   * - [31:28]
+     - 0
+
+A descriptor with count 0 and the flit-end mark set is legal. It closes a flit that had no slot
+left to write. Every accepted flit produces exactly one flit-end mark, and a buffered chunk never
+holds two. The output size of a slot is the number of slots it becomes. Fabric-ward, a header of
+REQ, RWD or SNP is 2, any other header is 1 and a data slot is 1. Host-ward, a header and a data
+slot are 1 and an extension slot is 0.
+
+A widened chunk holds up to eight slots in output form, packed from slot 0 with their kinds. It
+is what lookup and widen (or strip) hand to the repack unit, together with the count of its
+slots and its poison bit.
+
+Fabric-ward pipeline
+--------------------
+
+The fabric-ward path moves one chunk per core cycle. Every stall after the forward flit buffer (a
+table access, a full window, missing crossbar credits) is absorbed in the buffer, which lies
+inside the receive credit loop. Nothing ahead of the buffer ever stalls, so the elastic FIFOs of
+the receive lanes are always read as fast as they are written.
+
+Receive lanes
+~~~~~~~~~~~~~
+
+Each lane (``frm_rx_lane``) captures its 272 pins on the rising edge of its forwarded clock in a
+row of capture flops at the pins. Valid half chunks are written into an elastic FIFO of ten
+entries in the rx domain. The Gray-coded write pointer crosses to core through a two-flop
+synchronizer, and the Gray-coded read pointer crosses back for the write side's full test. A
+half chunk that meets a full FIFO is lost and counted in RX_A_OVERRUN or RX_B_OVERRUN.
+
+Lane A also carries the side channel for the host-ward direction. Its credit bit is counted in
+the rx domain, in a Gray-coded counter that crosses to core and leaves there as one pulse per
+cycle, so that credits close together are never merged. Its ready and active bits cross through a
+two-flop synchronizer. The credit counter adds one rx register to the credit path, so that a
+credit is never counted ahead of the ready rise that came with it or before it. The side channel
+and both pointers belong to the core reset. A lane reset only stops the FIFO's writes, so the
+pointers never jump while the other side runs.
+
+Lane aligner
+~~~~~~~~~~~~
+
+The aligner (``frm_lane_aligner``) pairs the heads of the two FIFOs into a 512-bit chunk. Both
+halves must carry the same start of flit, chunk number and lane sequence. A pair that differs is
+dropped and counted in ALIGN_ERRORS. Lane B may lead or trail lane A by up to three cycles, which
+the FIFO depth covers (see Sizes and margins).
+
+The aligner also runs the receive recovery. From a lane reset of either lane, or a fall of the
+link layer's active level, it discards every half chunk and holds receive ready low. It lets
+ready rise once the reset has ended, the link layer is active again, and both FIFOs have stayed
+empty for 32 core cycles. The header slots it discards are counted in DROP_COUNT.
+
+Unpacker
+~~~~~~~~
+
+The unpacker (``frm_unpacker``) takes the chunks of a flit in order, drops the empty slots and
+packs the occupied ones four to a buffered chunk. It carries up to three slots into the next
+cycle and passes a partial chunk on when the next cycle brings no slot, so a message never waits
+for later traffic. It tracks the open message (its data slots still owed) across chunks and
+flits.
+
+A flit that ends with nothing pending writes an empty buffered chunk that carries its flit-end
+mark, so an empty host flit returns its credit like any other.
+
+When the aligner cuts a flit (a lane reset, or the link layer's active level falling), the
+unpacker first flushes its carry and then completes the open message with filler data slots. The
+fillers are zeros and their chunk carries poison, and the message is counted in CUT_COUNT. It then
+writes the cut flit's flit-end mark. A cut flit therefore occupies one flit of buffer space until
+its last slot leaves and then returns its credit like any other. Chunks of a cut flit that arrive
+later are not taken. The fillers take the place of data slots that were cut off, so a cut host
+flit still fits into 16 slots and, like every other flit, takes at most four buffered chunks.
+
+Forward flit buffer
+~~~~~~~~~~~~~~~~~~~
+
+The forward buffer (``frm_flit_buffer``) is one in-order FIFO of buffered chunks. Its head is a
+queue of four chunks in flops. Behind it, four 64x256 macros act as one single-port memory of 64
+words of 1024 bits, two chunks per word, so that writes and reads alternate and each side still
+moves one chunk per cycle. A chunk goes to the memory only while the head queue is full. A chunk
+that waits alone in write staging for its partner moves to the head queue as soon as the memory
+holds nothing older, so no chunk is stranded and none is overtaken. With the whole FIFO empty a
+chunk goes from the unpacker straight to the table address in the same cycle.
+
+The descriptors go two per word into a two-port 64x64 register file, each half with its own
+write mask, so that the descriptor of a chunk can be read ahead of its data. The buffer never
+refuses a chunk. It reports a pulse each time a chunk with a flit-end mark leaves, which returns
+one receive credit.
+
+Lookup
+~~~~~~
+
+Lookup (``frm_lookup``) reads four copies of the ID table (256x32 each), one per slot position of
+a buffered chunk, so four headers are looked up in one cycle. The index, tag and hit rules are
+those of the interface document (section Lookup). A miss takes DEFAULT_DPID and is counted in
+MISS_COUNT. The table address comes from the head queue, or from the unpacker when the buffer is
+empty. The table read has no spare cycle, so the compare and the DPID select run in the widen
+cycle, from a held copy of the macro outputs.
+
+Table writes and init
+~~~~~~~~~~~~~~~~~~~~~
+
+A table write from the register port writes all four copies in one cycle, and lookup stalls for
+that cycle. A table read uses copy 0 and also stalls lookup for one cycle. The copies therefore
+never differ, and a write applies to every message looked up after it.
+
+After a core reset an init sequencer writes 0 to all 256 entries, one per cycle. Until it ends
+(256 cycles after the release), lookup takes nothing, the register bridge takes no request, and
+the ready and active levels stay low, as if core were still in reset.
+
+Widen
+~~~~~
+
+Widen (``frm_widen``) builds each PBR header from the host header, the DPID and PORT_ID as SPID,
+and adds the extension slot of a long header. Up to eight widened slots leave per buffered chunk,
+packed from slot 0. A buffered chunk with no slot to send (an empty chunk that only closes a
+flit) is taken and dropped here, so the repack never sees input that carries nothing. Widen gives
+the repack unit the total output size of the next chunk one cycle early.
+
+Repack
+~~~~~~
+
+The repack unit (``frm_repack``, one instance per direction) places widened slots into a window
+of WINDOW_SLOTS slots (W). The window's fill after this cycle's emission is the starting slot of
+the next chunk, so that recurrence must close in one cycle. It runs on the small counts that the
+descriptor gives a cycle early, and the slot crossbar follows it. Each window slot's multiplexer
+has only the sources it can receive (up to eight widened slots, its own hold and the shift by
+four), about ten at any W.
+
+* A buffered chunk's widened slots enter as far as they fit. A chunk may be split at a slot
+  boundary, and its rest then enters alone in the next cycle.
+* The window sends one output chunk in every cycle in which it holds four slots.
+* A long header never straddles a flit boundary. If it would start in slot 15, that slot is
+  padded.
+* When no buffered chunk waits, the window pads its partial chunk and then sends empty chunks
+  until the flit ends. A message that arrives meanwhile takes the next chunk of the same flit.
+* Every flit is four chunks, and the order of messages is never changed.
+
+A flit starts only with a credit from the crossbar (or, host-ward, from the link layer).
+
+Crossbar output
+~~~~~~~~~~~~~~~
+
+The crossbar output (``frm_xbar_out``) holds the output registers at the east edge and the flit
+credit counter for the crossbar (``frm_credit_count``, up to 63 credits). The counter is cleared
+while ``xbo_ready`` is low. Our active level on ``xbo_side`` bit 12 is the end of the table init.
+
+Host-ward pipeline
+------------------
+
+The host-ward path also moves one chunk per cycle. It has the same structure without the lookup.
+
+Crossbar input
+~~~~~~~~~~~~~~
+
+The crossbar input (``frm_xbar_in``) registers ``xbi_valid``, ``xbi_data`` and ``xbi_side`` at
+the east edge, and registers our ``xbi_credit`` and ``xbi_ready`` on the way out. The crossbar's
+active level is taken from the same register as its chunks, so a fall of that level is seen only
+after every chunk sent before it.
+
+Classifier
+~~~~~~~~~~
+
+The classifier (``frm_classifier``) is the unpacker's logic with host-form output sizes. It drops
+empty slots, packs four to a buffered chunk and writes descriptors. When the crossbar's active
+level falls it completes an open message with filler slots and closes the flit, as the unpacker
+does for a lane reset. A long PBR header cut off before its extension needs five fillers, so a cut
+crossbar flit can grow to 17 slots and five buffered chunks.
+
+Reverse flit buffer
+~~~~~~~~~~~~~~~~~~~
+
+The reverse buffer is a second instance of the flit buffer, with its own four 64x256 macros and
+its own 64x64 descriptor memory. It returns one ``xbi_credit`` for every flit-end mark that
+leaves.
+
+Strip
+~~~~~
+
+Strip (``frm_strip``) rebuilds the host header from the PBR header as the interface document
+gives it, and removes the extension slot. A header whose DPID is not PORT_ID is still delivered
+and is counted in DPID_MISMATCH. A long header may straddle a chunk boundary on the crossbar, so
+a long header in the last occupied slot of a buffered chunk waits in a one-slot carry register
+for its extension, which comes as slot 0 of the next buffered chunk. If that chunk starts with
+anything else (a flit cut short), the header leaves with its upper field 0.
+
+Repack and transmit lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second repack instance with the same W places the host-form slots. It never sees an extension
+slot, so the padding before a long header never applies. Slots 0 and 1 of each output chunk go
+to lane A and slots 2 and 3 to lane B, with the same start of flit and chunk number on both.
+
+Each transmit lane (``frm_tx_lane``) holds 272 launch flops in a column at its pins. The
+forwarded clock is ``core_clk`` through a clock gate cell whose enable is tied high, so it runs at
+all times, in core reset too. The sideband flops load every cycle. Lane A's sideband carries our
+receive credit as a one-cycle pulse, our receive ready level and our transmit active level. In
+reset every sideband flop, the valid bit included, is driven low, so the link layer sees our
+levels fall. The lane sequence counts the half chunks sent on the lane.
+
+Registers and register bridge
+-----------------------------
+
+The register port runs on ``mgmt_clk`` (10 ns). The bridge (``frm_reg_bridge``) carries each
+request into core by a four-phase handshake through synchronizers. Address, direction and write
+data are held stable in the mgmt domain while they cross, and read data is held in core from the
+answer until the next access. All registers and counters (``frm_registers``) live in core. A
+write to a counter in the cycle it counts wins, so the count of that cycle is lost. While the core
+is in reset or in the table init the bridge takes no request, and the request waits.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+     - Use
+     - Power (mW, for IR drop)
+   * - fakeram7_256x32
+     - 4
+     - 8.36 x 42.0
+     - ``frm_table_ram``
+     - ID table copies
+     - 2.5 each
+   * - fakeram7_64x256
+     - 4 + 4
+     - 33.25 x 46.8
+     - ``frm_buffer_ram``
+     - forward and reverse flit buffers
+     - 6.0 each
+   * - fakeregfile_64x64
+     - 2
+     - 8.36 x 28.0
+     - ``frm_descriptor_ram``
+     - descriptor memory, one per direction
+     - 3.0 each
+
+The fourteen macros take 14,320 um2 and 64 mW. Their signal pins lie on the west edge on M4, so
+facing pairs are mirrored, and their supply pins are M4 stripes across their width. The kit gives
+no usable simulation model for the 64x256 and the register file, so we wrote our own from the LEF
+and Liberty pins. Read data is registered at the rising edge and held until the next read.
+
+The Liberty views are typical only. Every macro figure here is an estimate, and the constraints
+derate macro delays by 10% (twice the cells' 5%). The kit gives 218 ps from clock to read data
+and 50 ps of setup on every macro pin, so we plan with 240 ps and 55 ps. The table read leaves
+888.9 - 27 - 240 = 622 ps for the compare and the DPID select in the widen cycle, before the
+derate of the logic.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Relation
+   * - core
+     - ``core_clk``
+     - 888.9 ps
+     - main clock, from the switch PLL
+   * - rx_a, rx_b
+     - ``rx_a_clk``, ``rx_b_clk``
+     - 888.9 ps
+     - forwarded by the link layer, phase unknown, asynchronous to all others
+   * - tx_a, tx_b
+     - ``tx_a_clk``, ``tx_b_clk`` (outputs)
+     - 888.9 ps
+     - generated from core at the output port
+   * - mgmt
+     - ``mgmt_clk``
+     - 10 ns
+     - asynchronous
+
+Every crossing goes through a wrapper (``frm_sync`` for levels and Gray codes,
+``frm_reset_sync`` for resets) and is bounded by ``set_max_delay`` of one core period (10 ns in
+the shift mode) with
+``set_false_path -hold``. There are no clock groups.
+
+Every reset is asserted asynchronously and released through a synchronizer in each domain it
+reaches. Flops use synchronous reset, because the ASAP7 scan flops have no asynchronous one. What
+each reset alone does at the ports is given in the interface document (section Resets). Inside
+the block it does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Effect inside
+   * - ``core_rst_n``
+     - core, rx_a, rx_b
+     - clears all core logic, both flit buffers, both credit returns and both send counters, the
+       side channel and both FIFOs' pointers, and holds both FIFO write sides. The table init
+       then runs for 256 cycles, and our ready and active levels stay low until it ends.
+   * - ``rx_a_rst_n``
+     - rx_a, core
+     - holds lane A's capture valid bit and FIFO writes. In core it starts the receive recovery.
+       The side channel is not touched.
+   * - ``rx_b_rst_n``
+     - rx_b, core
+     - the same for lane B, which has no side channel.
+   * - ``mgmt_rst_n``
+     - mgmt
+     - clears the bridge's mgmt side and lowers ``reg_ack``. An access that core has taken
+       completes in core.
+
+Modes
+-----
+
+The block has two modes.
+
+* func: every clock at its own period, ``scan_en`` and ``test_mode`` at 0.
+* shift: every clock at 10 ns from its own port, ``scan_en`` and ``test_mode`` at 1. There are
+  no test clock multiplexers.
+
+``test_mode`` makes every reset synchronizer pass its reset port straight through, so scan
+controls the resets. ``scan_en`` shifts every chain and opens every clock gate. Flops are
+replaced by scan flops after the floorplan and stitched after a first global placement into 32
+chains. Each chain stays inside one clock domain, so no lockup latch is needed, and no chain
+ends on the first stage of a synchronizer. The scan ports are declared in the RTL and tied low
+until they are stitched. Wide stage registers load through ``frm_clock_gate`` (the kit's
+integrated clock gate, with its test enable on ``scan_en``), and synthesis infers further gates.
+
+Flow control
+------------
+
+Every direction is credit based, one credit per flit, with a ready level from the receiver and an
+active level from the sender. The rules at the ports are in the interface document (section Flow
+control). Both our receivers use ``frm_credit_return`` and both our senders use
+``frm_credit_count``.
+
+* The receiver's ready is the inverse of its hold (core reset, table init, and for the forward
+  direction the receive recovery).
+* While its ready and the sender's active level are both high, the receiver owes credits. Each
+  time that pair becomes true it owes one credit for every flit of free space. Afterwards it owes
+  one more for every flit-end mark that leaves its buffer. It sends one credit pulse per cycle
+  while it owes any. While the pair is false it owes nothing.
+* The sender counts credits up to 63, takes one to start a flit, and clears its count while it
+  sees ready low. A flit it has started is completed.
+* Our active levels are the end of the table init.
+
+We checked these rules in a Murphi model of all four loops with every reset that reaches them,
+at any time (Credit loop model). It found the following rules necessary, and the design keeps
+each of them.
+
+* Every receiver reissues its free space on each rise of the sender's active level. Without it a
+  core reset alone loses all our send credits while the partners, not reset, keep ready high.
+* Every flit writes a flit-end mark, an empty host flit and a cut flit included, and returns its
+  credit when the mark leaves the buffer.
+* Our ready and active levels reach the link layer in every cycle of a core reset and the table
+  init, because the forwarded clocks never stop.
+* A lane A reset leaves the side channel alone, so the transmit credits survive it.
+* Receive ready rises only once no flit sent under the old credits can still arrive. This is the
+  32-cycle quiet wait below.
+* A credit is never counted ahead of the ready rise it followed (one more rx register on the
+  credit path).
+* A receiver never cuts a flit and then takes its later chunks as a new one, and it issues free
+  space only after the cut. The forward direction gets this by discarding every half chunk until
+  the recovery ends, the host-ward direction by taking the crossbar's active level with its
+  chunks.
+
+The model also relies on the partners for one timing rule. A receiver keeps its ready low, and a
+sender its active level, for at least one credit round trip after it falls. Our own levels do so
+(32 cycles of lane recovery, 256 cycles of init).
+
+Latency
+-------
+
+Receive latency is counted for each message in core cycles, from the forwarded edge that captures
+its header to the core edge that presents that header on ``xbo_data``, without crossbar
+backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Capture flop and FIFO write (rx clock)
+     - 2
+   * - Write pointer synchronizer, with up to one cycle of unknown phase
+     - 3
+   * - FIFO read and lane alignment
+     - 1
+   * - Unpack and packing
+     - 1
+   * - Table read (address from the head queue, or from the unpacker when the buffer is empty)
+     - 1
+   * - Widen, with the tag compare
+     - 1
+   * - Placement into the window
+     - 1
+   * - Output register
+     - 1
+   * - Wire stage across the L
+     - 1
+   * - Pipeline
+     - 12
+   * - Wait in the window behind earlier slots of the same flit
+     - up to 4
+   * - Worst message
+     - 16
+
+The wait is worst for a flit of 16 long headers. It widens to 32 slots (eight output chunks)
+while the window sends four slots per cycle, so the last header leaves four cycles after its
+chunk was placed. Each stall cycle ahead of a message (a table access, say) adds one cycle while
+the message waits in the head queue, so the first flit after a table write reaches 17. The bound
+is 18. The bench reports the worst message as ``rx_latency_cycles`` from a phase of the workload
+run whose output stays below saturation, because a saturated phase measures queueing.
+
+Throughput
+----------
+
+Each direction must send one flit every four cycles while its input never runs dry and its output
+always has credits. The output side sends at most one chunk per cycle, and widening makes a flit's
+worth of host slots into more than a flit of PBR slots, so the fabric-ward output is the limit.
+What remains is whether the window can keep the output busy.
+
+The hard case is a stream of writes (RWD). A write is a long header and four data slots, so it
+takes five host slots and six PBR slots. Packed four to a buffered chunk, a run of four writes fills
+five buffered chunks whose widened sizes are 5, 5, 5, 5 and 4, which is 24 slots or six output
+chunks. After each emission the window keeps at most W - 4 slots.
+
+.. list-table:: Write stream at W = 6
+   :header-rows: 1
+
+   * - Cycle
+     - Fill before
+     - Enters
+     - Sent
+     - Fill after
+   * - 1
+     - 0
+     - 5
+     - yes
+     - 1
+   * - 2
+     - 1
+     - 5
+     - yes
+     - 2
+   * - 3
+     - 2
+     - 4 of 5
+     - yes
+     - 2
+   * - 4
+     - 2
+     - 1 (rest)
+     - no
+     - 3
+   * - 5
+     - 3
+     - 3 of 5
+     - yes
+     - 2
+   * - 6
+     - 2
+     - 2 (rest)
+     - yes
+     - 0
+   * - 7
+     - 0
+     - 4
+     - yes
+     - 0
+
+At W = 6 the six output chunks take seven cycles, which is 4 x 7 / 6 = 4.67 cycles per PBR flit.
+
+.. list-table:: Write stream at W = 7
+   :header-rows: 1
+
+   * - Cycle
+     - Fill before
+     - Enters
+     - Sent
+     - Fill after
+   * - 1
+     - 0
+     - 5
+     - yes
+     - 1
+   * - 2
+     - 1
+     - 5
+     - yes
+     - 2
+   * - 3
+     - 2
+     - 5
+     - yes
+     - 3
+   * - 4
+     - 3
+     - 4 of 5
+     - yes
+     - 3
+   * - 5
+     - 3
+     - 1 (rest)
+     - yes
+     - 0
+   * - 6
+     - 0
+     - 4
+     - yes
+     - 0
+
+At W = 7 only one chunk splits and every cycle sends, so the stream runs at 4.00 cycles per flit.
+A larger window only adds room, so every W from 7 up gives 4.00. The same recurrence gives 5.33
+at W = 5. Packing is what makes this hold for sparse traffic. Without it a chunk of three long
+headers and one short header, followed by a chunk of two short headers and two empty slots, would
+give 4.44 to 4.5 cycles per flit even at W = 8, because the window could bank only W - 4 slots of
+a chunk that is mostly padding.
+
+The bench reports ``fwd_cycles_per_flit`` (per PBR flit sent on ``xbo``) and
+``rev_cycles_per_flit`` (per PBR flit taken from ``xbi``) from the workload run, over a phase in
+which that direction's input never runs dry and its output always has credits. The mix includes
+long headers, write streams and empty slots. The target is 4.0 for both.
+
+Sizing
+------
+
+WINDOW_SLOTS (in ``frm_pkg``) is the one sizing parameter. It is 8 (planned). The first synthesis
+of the whole RTL sets it to the value within 7 to 12 that brings the placed cells nearest 50,000,
+and the cell count for each W tried is kept with the runs. The range starts at 7 because W = 6
+cannot meet the rate (see Throughput). Our estimate at W = 8 is 15,000 to 20,000 flops and 45,000
+to 55,000 cells.
+
+Sizes and margins
+-----------------
+
+Flit buffers
+~~~~~~~~~~~~
+
+Each receive buffer grants 32 flits. A flit takes at most four buffered chunks (16 slots), so 32
+flits need 128. The memory holds 64 words of two chunks, 128 chunks, and the head queue and write
+staging hold five more. Those five also cover the one extra chunk of a cut crossbar flit (see
+Classifier), for up to five such flits in a full reverse buffer. The descriptor memory holds 64
+words of two descriptors, one for each chunk in the memory. The credit round trip below is 32
+cycles, about eight flits at full rate, so 32 flits also absorb a long crossbar stall without
+slowing the link.
+
+Elastic FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+The write side tests for full against the read pointer that has crossed back into its own
+domain, so an entry counts as used from its write until the writer sees it read.
+
+* The write pointer crosses to core in two core edges after the write, which with the unknown
+  phase makes the entry readable in the second core cycle.
+* The aligner pops it on the next edge.
+* The read pointer crosses back in two rx edges, so a write five edges after the first sees the
+  entry free.
+* Each of the two synchronizers may resolve one cycle late, which adds 2.
+* A lane that leads its partner by the accepted three cycles keeps each entry three cycles
+  longer.
+
+At one half chunk per cycle the writer therefore needs 5 + 2 + 3 = 10 entries. The FIFO has ten,
+with a Gray code that is cyclic for any even depth.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+The receive recovery waits until both FIFOs have been empty for 32 cycles (ROUND_TRIP_CYCLES).
+The wait must outlast any flit that the link layer can still start under credits it held before
+our ready fell. Our own part of that loop is 9 cycles: 1 to launch ready on ``tx_a``, 5 to
+capture a chunk, write it and cross its pointer, and 3 for the rest of a started flit. That
+leaves 23 cycles for the link layer to see our ready fall and stop starting flits, which is a
+requirement on the link layer.
+
+Credit counters
+~~~~~~~~~~~~~~~
+
+Our send counters count to 63. The crossbar's and the link layer's buffers must not exceed 63
+flits.
+
+Floorplan
+---------
+
+The block is one flat level, ``lilac_frm``. Fifty thousand cells and fourteen macros make a normal
+flat block, and a flat layout keeps the 512-bit buses free of partition budgets.
+
+Outline
+~~~~~~~
+
+The outline is a 1.5:1 box with its northwest corner cut out for the link layer block. The notch
+takes 40% of the width and 45% of the height, so the L keeps 1 - 0.40 x 0.45 = 0.82 of the box.
+With height H and width 1.5 H the L's area is 0.82 x 1.5 x H^2 = 1.23 H^2.
+
+The first outline comes from an estimate of 9,700 um2 of cells and 14,300 um2 of macros at 52%
+starting utilization.
+
+* Core area: (9,700 + 14,300) / 0.52 = 46,150 um2.
+* Height: H = sqrt(46,150 / 1.23) = 193.7 um, width 1.5 H = 290.6 um.
+* Notch: 0.40 x 290.6 = 116.2 um wide and 0.45 x 193.7 = 87.2 um high.
+
+So the box is about 291 x 194 um with a notch of about 116 x 87 um. The lower band below the notch
+is 106.5 um high and the right arm is 174.4 um wide. The floorplan script repeats this sum from
+the synthesized netlist, with the core 1.08 um inside the die, so the outline follows the real
+cell area.
+
+Placement
+~~~~~~~~~
+
+Each direction runs straight along one arm of the L, so no 512-bit bus turns the inner corner.
+
+* Receive lanes: capture flops in rows right below their pins on the notch's horizontal edge,
+  FIFOs below them. The forward front (aligner, unpacker, buffer write staging) sits under them in
+  the west part of the lower band.
+* Forward buffer: the four 64x256 macros in one row along the south edge, as two facing pairs with
+  a 10 um channel each (4 x 33.25 + 2 x 10 = 153 um), with the descriptor macro on top of the
+  junction of the pairs.
+* Lookup: the four table copies east of the buffer row along the south edge, as two facing pairs
+  with an 8 um channel each (49.4 um), beyond a gap for the core clock entry.
+* Forward back (lookup logic, widen, repack, crossbar output) above and east of the macro row,
+  ending at the ``xbo`` pins on the lower east edge.
+* Reverse: the ``xbi`` registers at the upper east edge, the reverse buffer row along the north
+  edge of the right arm and flush with the east edge (153 of the arm's 174 um), its descriptor
+  macro below the junction, strip and repack below the row.
+* Transmit lanes: launch flops in a column along the notch's vertical edge, in the strip of about
+  20 um that the reverse buffer leaves.
+* Register bridge beside the register port pins on the south edge.
+
+Channels between facing macros get no rows and their mouths stay free in global placement, so
+the pins' wires can leave and hold buffers for the macro inputs find room.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Order
+   * - ``rx_a_*``, ``rx_b_*`` (2 x 273)
+     - notch, horizontal
+     - M5
+     - lane A on the west half, lane B on the east half, bits in order, each clock pin at its
+       lane's centre
+   * - ``tx_a_*``, ``tx_b_*`` (2 x 273)
+     - notch, vertical
+     - M4
+     - lane A on the north half, lane B on the south half, clock pin at each lane's centre
+   * - ``xbo_*`` (531)
+     - east, lower
+     - M4
+     - data, then sideband, valid, credit and ready
+   * - ``xbi_*`` (531)
+     - east, upper
+     - M4
+     - data, then sideband, valid, credit and ready
+   * - ``reg_*``, ``mgmt_*`` (85)
+     - south, west part
+     - M5
+     - clock and reset first, then request, direction, address, write data, acknowledge and
+       read data
+   * - core and lane resets, scan and test (69)
+     - south, west part
+     - M5
+     - beside the register port
+   * - ``core_clk``
+     - south
+     - M5
+     - between the forward buffer row and the tables
+
+The order along each edge is the committed pin table, which the pin script reads. Every pin needs
+a track of its own. A receive lane spreads 273 pins over 46% of the 116 um edge (0.20 um each), a
+transmit lane over 46% of the 87 um edge (0.15 um each), and ``xbo`` over a quarter of the east
+edge (0.09 um each), all above the 48 nm track pitch of M4 and M5.
+
+Power grid
+~~~~~~~~~~
+
+* M1 rails with the kit's M2 followpins.
+* M5 and M6 straps at a 5.4 um pitch over the whole core.
+* M8 and M9 straps at a 21.6 um pitch, with the block's supply pins on M9.
+* Macros join through M5 straps laid over their M4 supply stripes.
+
+M7 carries no supply and stays a signal layer, so signals use M1 to M7. Static IR drop must stay
+under 3% per rail with 6 mW for each 64x256, 2.5 mW for each 256x32 and 3 mW for each register
+file (64 mW for the macros), counted from our M9 pins.
+
+Clocking
+--------
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Target
+   * - core
+     - ``core_clk`` on the south edge
+     - skew 80 ps, insertion under 350 ps. Macros on the register tree. Crossbar port registers
+       within 30 ps of the mean arrival.
+   * - rx_a, rx_b
+     - each forwarded clock pin
+     - a small local tree, insertion under 150 ps, capture skew under 25 ps
+   * - transmit branches
+     - core, one branch per lane
+     - launch flops and the forwarded clock's gate on one branch, balanced by hand at every
+       corner, so every pin switches within 60 ps of its forwarded edge
+
+The crossbar budgets (400 ps in, 445 ps out) and the register port budgets (4 ns each way) count
+from the mean clock arrival at the port registers, so the core insertion cancels out of them. The
+port registers must sit within 30 ps of that mean, which the clock report shows.
+
+Receive window
+~~~~~~~~~~~~~~
+
+Receive data is valid at our pins from 130 ps before to 130 ps after its lane's forwarded rising
+edge, and is captured on that edge. Counted from the previous edge, the data of edge k may change
+at the latest at T - 130 = 758.9 ps and at the earliest 130 ps after edge k - 1. So the lane's
+input delay is -max 758.9 ps and -min 130 ps against the forwarded clock at its pin.
+
+At a capture flop let c be the clock's delay from the clock pin and d the data's delay from its
+data pin, and let m = c - d, the time by which the data arrives ahead of its flop's clock. With
+the setup uncertainty of 27 ps and the hold uncertainty of 8 ps:
+
+* setup slack = 130 + m - 27 - setup = 103 + m - setup,
+* hold slack = 130 - m - 8 - hold = 122 - m - hold.
+
+Matching every data path to the lane's mean clock insertion within 40 ps is not enough. A capture
+flop 25 ps early (within the capture skew target) with its data 40 ps late gives m = -65, which
+leaves 38 ps for the flop's setup time and the OCV on both paths. The scan flop alone needs up to
+about 45 ps at SS, so that case fails (the design review found -11 ps).
+
+Each data input is therefore matched to its own capture flop's clock, arriving 0 to 40 ps ahead
+of it (m from 0 to 40, aim 20). The capture skew then no longer enters either slack.
+
+* Setup, worst at m = 0: 103 ps less the setup time and OCV.
+* Hold, worst at m = 40: 82 ps less the hold time and OCV.
+
+This meets the requirement that each data path stay within 40 ps of the clock insertion. The lane
+report script gives insertion, capture skew and data-to-clock per flop for each lane and corner.
+
+Transmit window
+~~~~~~~~~~~~~~~
+
+Every transmit data pin must switch within 60 ps of its lane's forwarded rising edge at the pin.
+This is written as an output delay of -max -60 ps and -min 60 ps against the forwarded clock at
+its pin, with both checks moved onto the launching edge. The link layer captures on the falling
+edge, so it keeps T / 2 - 60 = 384 ps of setup and of hold at its pins.
+
+Verification
+------------
+
+A Python reference model (``model/frm_model.py``) turns HBR traffic into the expected PBR message
+stream and back, and writes vectors into ``tests/cases``. The self-checking testbench
+(``tb/lilac_frm_tb.sv``), written from this specification and the interface document, checks every
+output chunk against that stream. Its runs are ``workload`` (the throughput and latency figures and
+the activity for power), ``random``, ``core_reset``, ``rx_a_reset``, ``rx_b_reset``, ``mgmt_reset``
+(each reset alone in mid-traffic, with an access in the first cycle after it ends),
+``table_writes``, ``directed`` and ``counterexamples`` (the cases found by the models). Two Murphi
+models check the credit loops (Credit loop model) and the placement loop of the repack unit.
