@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] platform.tcl]
+
+set results $::env(RESULTS_DIR)
+load_stage $results/2_floorplan.odb
+check_endpoints
+
+# CORE GRID
+# M6 and M8 run in the same direction and M7 carries no supply, so M8 repeats
+# the M6 straps exactly and joins each along its length by stacked vias. A
+# wider M8 strap over only some M6 straps leaves the others without a way up,
+# which the grid generator takes for an unrepaired channel.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+
+# Default via arrays break the cut spacing of V6 and V8, so both stacks get
+# an explicit cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACROS
+# Every macro has its supply pins as M4 stripes across its width. The M5
+# straps over it land on each stripe.
+define_pdn_grid -name macros -macro -voltage_domains CORE \
+  -cells {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} -halo 2.16
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# CHECKS
+global_connect
+check_supply_pins
+check_macros
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $results/3_pdn.odb
