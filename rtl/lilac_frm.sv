@@ -362,11 +362,13 @@ module lilac_frm
     .partner_ready (xbar_ready)
   );
 
+  // Credits that arrive before our active level rises belong to an earlier grant, so the
+  // count stays clear until the crossbar's reissue.
   frm_credit_count u_xbo_credit (
     .clk           (core_clk),
     .rst           (core_rst),
     .credit_pulse  (xbar_credit),
-    .partner_ready (xbar_ready),
+    .partner_ready (xbar_ready & init_done),
     .take          (xbo_start_taken),
     .available     (xbo_can_start)
   );
@@ -522,7 +524,7 @@ module lilac_frm
     .clk           (core_clk),
     .rst           (core_rst),
     .credit_pulse  (link_credit),
-    .partner_ready (link_ready),
+    .partner_ready (link_ready & init_done),
     .take          (link_start_taken),
     .available     (link_can_start)
   );
