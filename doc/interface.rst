@@ -366,7 +366,7 @@ time we need to complete a message cut by it. Crossbar sideband:
      -
    * - 11
      - poison
-     - the chunk holds at least one filler data slot
+     - the chunk holds a filler data slot, or a slot buffered together with one
    * - 12
      - active
      - sender active level, valid in every cycle
@@ -474,7 +474,8 @@ Both directions repack messages into complete flits:
   chunks are sent until the flit ends. A message that arrives meanwhile takes
   the next chunk of the same flit.
 * Filler data slots (see lane resets) are all zeros, and their chunks carry
-  poison.
+  poison. Poison is kept per buffered chunk, so a chunk that holds only slots
+  buffered together with a filler slot carries it too.
 
 Registers
 ---------
