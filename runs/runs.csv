@@ -1,0 +1,2 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+first_synthesis,synthesis,-0.257,,,,,24923.7,62918

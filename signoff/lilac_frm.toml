@@ -1,0 +1,57 @@
+include = "signoff/lilac_frm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lilac_frm/1_synth.v"
+def = "build/lilac_frm/final.def"
+gds = "build/lilac_frm/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lilac_frm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lilac_frm_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane_a.write_code", "u_rx_lane_b.write_code", "u_rx_lane_a.read_code", "u_rx_lane_b.read_code",
+        "u_rx_lane_a.g_event[*].count_gray", "u_rx_lane_b.g_event[*].count_gray",
+        "u_rx_lane_a.g_side_channel.side_active", "u_rx_lane_a.g_side_channel.side_ready",
+        "u_bridge.request", "u_bridge.answer"]
+reason = "Gray-coded FIFO pointers and event counts, and single levels, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane_a.g_entry[*].value", "u_rx_lane_b.g_entry[*].value",
+        "u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.answer_rdata"]
+reason = "FIFO words and the register port's held fields, read only once a synchronized pointer or level shows them stable"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_a_rst_n", "rx_b_rst_n", "mgmt_rst_n"]
+reason = "reset pins, asserted asynchronously and released through a reset synchronizer in each domain they reach"
