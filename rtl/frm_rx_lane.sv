@@ -222,7 +222,15 @@ module frm_rx_lane
     end
   end
 
-  assign head_entry = entry[read_index];
+  // Indexes past the last entry select nothing, so the read mux is defined for every code.
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_index == INDEX_BITS'(i)) begin
+        head_entry = entry[i];
+      end
+    end
+  end
   assign head_data = head_entry[255:0];
   assign head_side = {5'b00000, head_entry[ENTRY_BITS-1:256], head_valid};
 
