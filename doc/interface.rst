@@ -453,8 +453,11 @@ flits included.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each direction sends one PBR flit (fabric-ward) or host flit (host-ward) every
-four cycles while its input never runs dry and its output always has credits.
+Each direction moves one PBR flit every four cycles while its input never runs
+dry and its output always has credits: fabric-ward one PBR flit is sent on
+``xbo`` every four cycles, and host-ward one PBR flit is taken from ``xbi``
+every four cycles. Host-ward output flits are fewer than input flits, since
+strip removes the extension slots.
 A message's receive latency is counted in core cycles, from the forwarded
 receive edge that captures its header to the core edge that presents its
 header on ``xbo_data``. Without crossbar backpressure it is at most 18 cycles.
