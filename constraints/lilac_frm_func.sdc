@@ -15,6 +15,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    # Ideal clocks leave out the clock gate and port buffer that only the forwarded clock
+    # passes, so before the tree they stand in as latency (SS estimate).
+    set_clock_latency 60 [get_clocks {tx_a tx_b}]
 }
 
 # MODE
