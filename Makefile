@@ -59,6 +59,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 include tools/tools.mk
 -include flow/stages.mk
+-include scripts/checks.mk
 PLACED_DEF ?= $(BUILD)/6_detail_place.def
 PLACED_NETLIST ?= $(BUILD)/6_detail_place.v
 FINAL_DEF ?= $(BUILD)/final.def
