@@ -208,15 +208,24 @@ module frm_flit_buffer
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !out_pop || out_valid)
+  // Checks wait for the first reset, because the state before it is arbitrary. A bit variable
+  // starts at 0 whatever the start state of the logic, and synthesis removes it with the checks.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !out_pop || out_valid)
     else $error("flit buffer popped while not valid");
-  assert property (@(posedge clk) disable iff (rst) !(in_valid && memory_words == 7'(MEMORY_WORDS)))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(in_valid && memory_words == 7'(MEMORY_WORDS)))
     else $error("flit buffer overflow");
-  assert property (@(posedge clk) disable iff (rst) !landing || (4'(head_count) - 4'(pop_head) <= 4'd2))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !landing || (4'(head_count) - 4'(pop_head) <= 4'd2))
     else $error("memory read landed on unread head entries");
-  assert property (@(posedge clk) disable iff (rst) !direct || (memory_words == 7'd0 && !read_pending))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !direct || (memory_words == 7'd0 && !read_pending))
     else $error("chunk entered the head queue ahead of older chunks");
-  assert property (@(posedge clk) disable iff (rst) !empty || (head_count == 3'd0 && !stage_valid && behind_empty))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !empty || (head_count == 3'd0 && !stage_valid && behind_empty))
     else $error("flit buffer empty flag set while holding chunks");
 
 endmodule

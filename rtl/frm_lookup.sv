@@ -198,9 +198,18 @@ module frm_lookup
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(take && access))
+  // Checks wait for the first reset, because the state before it is arbitrary. A bit variable
+  // starts at 0 whatever the start state of the logic, and synthesis removes it with the checks.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(take && access))
     else $error("lookup took a chunk in a table access cycle");
-  assert property (@(posedge clk) disable iff (rst) !(in_pop && !init_done))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(in_pop && !init_done))
     else $error("lookup took a chunk before the table init ended");
 
 endmodule

@@ -48,19 +48,18 @@ module frm_repack
   logic [1:0]               chunk;       // number of the next chunk sent
 
   // DECODED STATE
-  logic [15:0] below_fill;
-  logic [31:0] lag_hot;
+  // The one-hot lag and the pad positions are registered beside lag, so that no decoder sits
+  // between the state and the slot selects.
+  logic [WINDOW+3:0]    below_fill;
+  logic [31:0]          lag_hot;
+  logic [1:0][WIDE-1:0] pad_at;   // input slot that would start in the last slot of the flit
 
-  for (genvar x = 0; x < 16; x++) begin : g_below
+  for (genvar x = 0; x < WINDOW + 4; x++) begin : g_below
     if (x < WINDOW) begin : g_inside
       assign below_fill[x] = 4'(x) < fill;
     end else begin : g_outside
       assign below_fill[x] = 1'b0;
     end
-  end
-
-  for (genvar x = 0; x < 32; x++) begin : g_lag
-    assign lag_hot[x] = lag == 5'(x);
   end
 
   // INPUT SLOTS
@@ -107,18 +106,12 @@ module frm_repack
   logic [1:0][WINDOW-1:0][WIDE-1:0] source;
 
   for (genvar s = 0; s < 2; s++) begin : g_candidate
-    logic [1:0] after;
     logic [3:0] pad_slot;
-    logic       pad_in_window;
-    logic [4:0] pad_index;
     logic [3:0] base;
 
-    // The last slot of the flit sits at window slot 15 - 4 * after.
-    assign after = chunk + 2'(s);
-    assign pad_slot = {~after, 2'b11};
-    assign pad_in_window = (pad_slot < 4'(WINDOW)) && !below_fill[pad_slot + 4'(4*s)];
-    assign pad_index = 5'(pad_slot) + 5'(4*s) - lag;
-    assign pad[s] = !HOST && waiting && pad_in_window && (pad_index < 5'(WIDE)) && long_start[pad_index[2:0]];
+    // The last slot of the flit sits at window slot 15 - 4 * (chunk + s).
+    assign pad_slot = {~(chunk + 2'(s)), 2'b11};
+    assign pad[s] = waiting && ((pad_at[s] & long_start) != '0);
 
     assign whole[s] = pad[s] ? (extent < 6'(WINDOW + 4*s)) : (extent <= 6'(WINDOW + 4*s));
     assign base = fill - 4'(4*s);
@@ -185,39 +178,75 @@ module frm_repack
   // COUNTS
   // The extent of the next cycle is summed here from the count that will be at the input then,
   // the lookahead count when the present chunk leaves, so that no adder sits in the placement loop.
-  logic [4:0] lag_selected;
-  logic [3:0] count_next;
+  logic [3:0]  fill_selected;
+  logic [4:0]  lag_selected;
+  logic [1:0]  chunk_selected;
+  logic [3:0]  count_next;
+  logic [31:0] lag_hot_next;
 
   always_comb begin
-    if (emit_full)
+    if (emit_full) begin
+      fill_selected = fill_next[1];
       lag_selected = lag_next[1];
-    else if (flush)
+    end else if (flush) begin
+      fill_selected = '0;
       lag_selected = '0;
-    else
+    end else begin
+      fill_selected = fill_next[0];
       lag_selected = lag_next[0];
+    end
   end
 
+  assign chunk_selected = emit ? chunk + 2'd1 : chunk;
   assign count_next = (w_valid && !w_ready) ? w_count : (la_valid ? la_count : 4'd0);
+
+  for (genvar x = 0; x < 32; x++) begin : g_lag
+    assign lag_hot_next[x] = lag_selected == 5'(x);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= '0;
       lag <= '0;
+      lag_hot <= 32'd1;
       extent <= '0;
       chunk <= '0;
     end else begin
-      if (emit_full)
-        fill <= fill_next[1];
-      else if (flush)
-        fill <= '0;
-      else
-        fill <= fill_next[0];
-
+      fill <= fill_selected;
       lag <= lag_selected;
+      lag_hot <= lag_hot_next;
       extent <= {lag_selected[4], lag_selected} + {2'b00, count_next};
+      chunk <= chunk_selected;
+    end
+  end
 
-      if (emit)
-        chunk <= chunk + 2'd1;
+  // PAD POSITIONS
+  // Input slot k would start in the last slot of the flit when that slot lies in the window
+  // above the fill and lag + k is its position. The host-ward window never pads.
+  if (HOST) begin : g_no_pad
+    assign pad_at = '0;
+  end else begin : g_pad
+    logic [1:0][WIDE-1:0] pad_at_next;
+
+    for (genvar s = 0; s < 2; s++) begin : g_candidate
+      logic [3:0] pad_slot;
+      logic       pad_in_window;
+      logic [4:0] pad_index;
+
+      assign pad_slot = {~(chunk_selected + 2'(s)), 2'b11};
+      assign pad_in_window = (pad_slot < 4'(WINDOW)) && !((pad_slot + 4'(4*s)) < fill_selected);
+      assign pad_index = 5'(pad_slot) + 5'(4*s) - lag_selected;
+
+      for (genvar k = 0; k < WIDE; k++) begin : g_slot
+        assign pad_at_next[s][k] = pad_in_window && (pad_index == 5'(k));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        pad_at <= '0;
+      else
+        pad_at <= pad_at_next;
     end
   end
 
@@ -318,15 +347,26 @@ module frm_repack
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(w_valid && extent != {lag[4], lag} + {2'b00, w_count}))
+  // Checks wait for the first reset, because the state before it is arbitrary. A bit variable
+  // starts at 0 whatever the start state of the logic, and synthesis removes it with the checks.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(w_valid && extent != {lag[4], lag} + {2'b00, w_count}))
     else $error("widened chunk count differs from the lookahead count of the cycle before");
-  assert property (@(posedge clk) disable iff (rst) fill <= 4'(WINDOW))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) fill <= 4'(WINDOW))
     else $error("window fill beyond its size");
-  assert property (@(posedge clk) disable iff (rst) !(waiting && (w_count > 4'(WIDE) || extent <= {2'b00, fill} || extent > {2'b00, fill} + 6'(WIDE))))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(waiting && (w_count > 4'(WIDE) || extent <= {2'b00, fill} || extent > {2'b00, fill} + 6'(WIDE))))
     else $error("widened chunk count out of range");
-  assert property (@(posedge clk) disable iff (rst) !(!w_valid && lag != 5'(fill)))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(!w_valid && lag != 5'(fill)))
     else $error("slots taken without a widened chunk");
-  assert property (@(posedge clk) disable iff (rst) !(HOST && w_valid && long_start != '0))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(HOST && w_valid && long_start != '0))
     else $error("extension slot at the host-ward repack");
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) lag_hot == 32'd1 << lag)
+    else $error("one-hot lag differs from lag");
 
 endmodule

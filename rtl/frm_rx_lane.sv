@@ -235,14 +235,30 @@ module frm_rx_lane
   assign head_side = {5'b00000, head_entry[ENTRY_BITS-1:256], head_valid};
 
   // CHECKS
+  // Checks wait for the first reset of their side, because the state before it is arbitrary. A
+  // bit variable starts at 0 whatever the start state of the logic, and synthesis removes it
+  // with the checks.
+  bit write_reset_seen;
+  bit read_reset_seen;
+
   always_ff @(posedge rx_clk) begin
-    if (!core_reset_rx && write_enable) begin
+    if (core_reset_rx)
+      write_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (write_reset_seen && !core_reset_rx && write_enable) begin
       assert (single_bit(write_code ^ write_code_next));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && head_pop && head_valid) begin
+    if (read_reset_seen && !rst && head_pop && head_valid) begin
       assert (single_bit(read_code ^ read_code_next));
     end
   end

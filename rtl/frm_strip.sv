@@ -183,10 +183,19 @@ module frm_strip
   end
 
   // ASSERTIONS
+  // Checks wait for the first reset, because the state before it is arbitrary. A bit variable
+  // starts at 0 whatever the start state of the logic, and synthesis removes it with the checks.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   logic [2:0] occupied_count;
   assign occupied_count = 3'(occupied[0]) + 3'(occupied[1]) + 3'(occupied[2]) + 3'(occupied[3]);
 
-  assert property (@(posedge clk) disable iff (rst) !(in_valid && in_desc[DESC_COUNT_LSB +: 3] != occupied_count))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(in_valid && in_desc[DESC_COUNT_LSB +: 3] != occupied_count))
     else $error("descriptor slot count disagrees with the slot kinds");
 
 endmodule

@@ -337,8 +337,17 @@ module frm_unpacker
   end
 
   // CHECKS
+  // Checks wait for the first reset, because the state before it is arbitrary. A bit variable
+  // starts at 0 whatever the start state of the logic, and synthesis removes it with the checks.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(mark_pending && flit_end));
       assert (!mark_pending || carry_count != 2'd0);
     end

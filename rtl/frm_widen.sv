@@ -114,6 +114,15 @@ module frm_widen
   end
 
   // ASSERTIONS
+  // Checks wait for the first reset, because the state before it is arbitrary. A bit variable
+  // starts at 0 whatever the start state of the logic, and synthesis removes it with the checks.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   logic [IN_SLOTS-1:0] size_mismatch;
 
   for (genvar slot = 0; slot < IN_SLOTS; slot++) begin : g_check
@@ -128,9 +137,9 @@ module frm_widen
     assign size_mismatch[slot] = size[slot] != expected_size;
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(in_valid && size_mismatch != '0))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(in_valid && size_mismatch != '0))
     else $error("descriptor slot sizes disagree with the slot kinds and channels");
-  assert property (@(posedge clk) disable iff (rst) !(in_valid && 4'(position[3]) + 4'(size[3]) != total))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(in_valid && 4'(position[3]) + 4'(size[3]) != total))
     else $error("descriptor total disagrees with the slot sizes");
 
 endmodule
