@@ -2,7 +2,7 @@
 package frm_pkg;
 
   // SIZES
-  parameter int WINDOW_SLOTS = 7;
+  parameter int WINDOW_SLOTS = 8;
   parameter int SLOT_BITS = 128;
   parameter int CHUNK_BITS = 512;
   parameter int LANE_BITS = 272;
