@@ -143,21 +143,32 @@ proc place_on_track {inst x y orientation direction} {
     -orientation $orientation -exact
 }
 
-# A row is placed macro by macro on the site grid, so that rounding never
-# closes a channel or makes two backs overlap.
+# A row is placed macro by macro. Each channel starts on the site grid, so
+# that rounding never closes it. The backs of a facing pair (a gap of 0)
+# abut exactly, because a sliver between them narrower than the metal
+# spacing breaks the rules between their obstructions.
 proc place_row {insts orientations gaps x y direction snap} {
   global site_width
+  set first 1
   if {$direction eq "east"} {
     foreach inst $insts orientation $orientations gap $gaps {
-      set x [expr {ceil(($x + $gap) / $site_width - 1e-6) * $site_width}]
+      if {$first || $gap > 0} {
+        set x [expr {ceil(($x + $gap) / $site_width - 1e-6) * $site_width}]
+      }
       place_on_track $inst $x $y $orientation $snap
       set x [micron [[$inst getBBox] xMax]]
+      set first 0
     }
   } else {
     foreach inst [lreverse $insts] orientation [lreverse $orientations] gap [lreverse $gaps] {
       lassign [macro_size $inst] width height
-      set x [expr {floor(($x - $gap - $width) / $site_width + 1e-6) * $site_width}]
+      if {$first || $gap > 0} {
+        set x [expr {floor(($x - $gap - $width) / $site_width + 1e-6) * $site_width}]
+      } else {
+        set x [expr {$x - $width}]
+      }
       place_on_track $inst $x $y $orientation $snap
+      set first 0
     }
   }
 }

@@ -29,6 +29,9 @@ if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
 }
 
+# The sequential cells come from copies that make writes with
+# flow/mend_liberty.py, in which a clock gate with its enable tied high still
+# passes the rising edge.
 proc corner_libraries {corner} {
   global platform_dir macro_libs
   set tag [dict get {slow SS fast FF typical TT} $corner]
@@ -38,7 +41,7 @@ proc corner_libraries {corner} {
       lappend libraries $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
     lappend libraries $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    lappend libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    lappend libraries $::env(LIBERTY_DIR)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
   # The macros have a typical view only. The constraints derate it.
   return [concat $libraries $macro_libs]
@@ -58,9 +61,15 @@ proc read_corners {} {
 
 # CELL CHOICE
 # Repairs add RVT and LVT cells only. SLVT is for synthesis to spend, within
-# its share of 28% of the cells.
+# its share of 28% of the cells. The HB delay cells are fractional drives,
+# which the kit bars, but they are kept for hold repair alone: one of them
+# stands for two or three buffers on the short paths into the SRAMs and from
+# the crossbar inputs.
 proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  set_hold_only $delay_cells
 }
 
 # WIRES
@@ -93,6 +102,8 @@ proc read_checked_sdc {path} {
 
 # A forwarded clock leaves on an output port that is the source of its own
 # generated clock. That port carries a clock, not data, so it is no endpoint.
+# Once the clocks are propagated the timer also lists input ports that drive
+# nothing (the ignored address and sideband bits), which end no path either.
 proc check_endpoints {} {
   tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints}
   set clock_ports {}
@@ -107,7 +118,7 @@ proc check_endpoints {} {
     if {[regexp {unconstrained endpoint} $line]} {
       set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)} $line -> endpoint]} {
-      if {$endpoint ni $clock_ports} {
+      if {$endpoint ni $clock_ports && ![unloaded_input $endpoint]} {
         lappend open $endpoint
       }
     } else {
@@ -118,6 +129,15 @@ proc check_endpoints {} {
     puts "unconstrained endpoints:\n  [join $open "\n  "]"
     error "constraints: [llength $open] unconstrained endpoints"
   }
+}
+
+proc unloaded_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 proc macro_instances {} {
@@ -274,6 +294,77 @@ proc remove_unloaded {net} {
   }
 }
 
+# LANE REGISTERS
+# Capture flops are the registers whose D pin an input port reaches through
+# at most three gates. Launch flops are the registers behind an output port,
+# through buffers and inverters.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc capture_flops {port_prefix} {
+  set flops [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match "${port_prefix}\\\[*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending 0] net depth
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set flops [$inst getName] [list $inst [$bterm getName]]
+          }
+        } elseif {$depth < 3} {
+          foreach output [$inst getITerms] {
+            if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend pending [list [$output getNet] [expr {$depth + 1}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $flops]
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc launch_flops {lane} {
+  set flops {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match "${lane}_data\\\[*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set inst [driver_inst [$bterm getNet]]
+    while {$inst ne "" && ![is_register $inst]} {
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        set inst ""
+        break
+      }
+      set inst [driver_inst [$input getNet]]
+    }
+    if {$inst ne ""} {
+      lappend flops $inst
+    }
+  }
+  return [lsort -unique $flops]
+}
+
 # STAGE LOAD
 proc load_stage {database} {
   read_db $database
@@ -282,4 +373,192 @@ proc load_stage {database} {
   read_checked_sdc $::env(SDC_FILE)
   set_wire_parasitics
   set_layers
+}
+
+# REPORTS
+# Figures for the run records: setup and hold per corner, cell counts and
+# the SLVT share, and utilization over the L-shaped core as sign-off counts it.
+proc corner_slacks {corner kind} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr failing
+  }
+  return [list $worst $total $failing]
+}
+
+proc write_layout_report {path} {
+  global corners
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set die_area 0.0
+  set points [die_points]
+  foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    lassign $point x0 y0
+    lassign $next x1 y1
+    set die_area [expr {$die_area + (double($x0) * $y1 - double($x1) * $y0) / 2}]
+  }
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set notch_area [expr {double([$die dx]) * [$die dy] - abs($die_area)}]
+  set core_area [expr {(double([$core dx]) * [$core dy] - $notch_area) / $dbu / $dbu}]
+
+  set report [open $path w]
+  puts $report "placed_cells $cells"
+  puts $report "cell_area_um2 [format %.1f $cell_area]"
+  puts $report "utilization_pct [format %.1f [expr {100 * ($cell_area + $fixed_area) / $core_area}]]"
+  puts $report "slvt_pct [format %.2f [expr {100.0 * $slvt / $cells}]]"
+  foreach corner $corners {
+    foreach kind {max min} name {setup hold} {
+      lassign [corner_slacks $corner $kind] worst total failing
+      puts $report "${name}_worst_slack_ps.$corner [format %.2f $worst]"
+      puts $report "${name}_tns_ps.$corner [format %.2f $total]"
+      puts $report "${name}_failing_endpoints.$corner $failing"
+    }
+  }
+  close $report
+}
+
+# Latency of the rising edge at register clock pins, late arrival without
+# uncertainty, per clock and corner. Skew is the spread of these. SRAM clock
+# pins are listed apart.
+proc report_clock_latencies {path} {
+  global corners macro_masters
+  set report [open $path w]
+  foreach corner $corners {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set suffix ""
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+        set suffix "_macros"
+      }
+      tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
+      foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+          dict lappend arrivals $clock$suffix $late
+        }
+      }
+    }
+    dict for {clock values} $arrivals {
+      set sorted [lsort -real $values]
+      set low [lindex $sorted 0]
+      set high [lindex $sorted end]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $report [format "%s %s pins %d latency_min %.1f latency_mean %.1f latency_max %.1f skew %.1f" \
+                      $clock $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $report
+}
+
+# Receive lanes: capture clock insertion and skew, and the lead of each data
+# input over its capture flop's clock (late arrivals, from the pin). Transmit
+# lanes: when each data pin switches after its lane's forwarded clock at its
+# pin (late arrivals), and the worst window slacks.
+proc late_rise {pin corner} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set latest ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\) r [-0-9.]+:([-0-9.]+) f} $line -> late]} {
+      if {$latest eq "" || $late > $latest} {
+        set latest $late
+      }
+    }
+  }
+  return $latest
+}
+
+proc late_edge {pin corner} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set latest ""
+  foreach line [split $text "\n"] {
+    foreach {-> value} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $line] {
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+  }
+  return $latest
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+proc report_lanes {path} {
+  global corners
+  set report [open $path w]
+  foreach lane {rx_a rx_b} {
+    set captured [capture_flops ${lane}_data]
+    foreach corner $corners {
+      set clocks {}
+      set leads {}
+      foreach entry $captured {
+        lassign $entry inst port
+        set name [$inst getName]
+        set clock [late_rise [get_pins $name/CLK] $corner]
+        set data [expr {[late_edge [get_pins $name/D] $corner] - [late_edge [get_ports $port] $corner]}]
+        lappend clocks $clock
+        lappend leads [expr {$clock - $data}]
+      }
+      lassign [spread $clocks] low high
+      lassign [spread $leads] lead_low lead_high
+      puts $report [format "%s %s capture_flops %d insertion_max %.1f capture_skew %.1f data_lead_min %.1f data_lead_max %.1f" \
+                      $lane $corner [llength $captured] $high [expr {$high - $low}] $lead_low $lead_high]
+    }
+  }
+  foreach lane {tx_a tx_b} {
+    foreach corner $corners {
+      set clock [late_rise [get_ports ${lane}_clk] $corner]
+      set offsets {}
+      foreach port [get_ports ${lane}_data*] {
+        set data [late_edge $port $corner]
+        if {$data ne ""} {
+          lappend offsets [expr {$data - $clock}]
+        }
+      }
+      lassign [spread $offsets] low high
+      set slacks {}
+      foreach kind {max min} {
+        set worst ""
+        foreach path [find_timing_paths -to [get_ports ${lane}_data*] -path_delay $kind -corner $corner] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        lappend slacks $worst
+      }
+      puts $report [format "%s %s pins %d offset_min %.1f offset_max %.1f pin_skew %.1f setup_slack %.1f hold_slack %.1f" \
+                      $lane $corner [llength $offsets] $low $high [expr {$high - $low}] {*}$slacks]
+    }
+  }
+  close $report
 }

@@ -2,26 +2,52 @@
 # Each stage reads the database of the one before and saves its own. A stage
 # depends on a stamp of its inputs' contents, so it reruns only when a script,
 # the constraints, the pin table or the database before it really changed.
-STAGES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place
+LIBERTY_DIR := $(BUILD)/liberty
+STAGES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_route
 PLACED_DEF := $(BUILD)/6_detail_place.def
 PLACED_NETLIST := $(BUILD)/6_detail_place.v
 PICTURE := $(BUILD)/6_detail_place.png
+FINAL_ODB := $(BUILD)/final.odb
+FINAL_DEF := $(BUILD)/final.def
+FINAL_NETLIST := $(BUILD)/final.v
+FINAL_SPEF := $(BUILD)/final.spef
+FINAL_GDS := $(BUILD)/final.gds
+FINAL_PICTURE := $(BUILD)/final.png
+FINAL_FILES := $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 LAYOUT_SETTINGS := $(TOOL_VERSIONS) $(PNR_FLAGS)
-LAYOUT_COMMON := flow/platform.tcl $(sort $(SDC_FILES) $(FUNC_SDC))
+LAYOUT_COMMON := flow/platform.tcl flow/mend_liberty.py $(sort $(SDC_FILES) $(FUNC_SDC))
+LAYOUT_TARGETS := $(STAGES:%=$(BUILD)/%.odb) $(PLACED_DEF) $(PLACED_NETLIST) $(FINAL_FILES)
 
-$(STAGES:%=$(BUILD)/%.odb) $(PLACED_DEF) $(PLACED_NETLIST): export RESULTS_DIR := $(BUILD)
-$(STAGES:%=$(BUILD)/%.odb) $(PLACED_DEF) $(PLACED_NETLIST): export REPORTS_DIR := $(REPORTS)
-$(STAGES:%=$(BUILD)/%.odb) $(PLACED_DEF) $(PLACED_NETLIST): export NETLIST := $(SYNTH_NETLIST)
-$(STAGES:%=$(BUILD)/%.odb) $(PLACED_DEF) $(PLACED_NETLIST): export SDC_FILE := $(FUNC_SDC)
-$(STAGES:%=$(BUILD)/%.odb) $(PLACED_DEF) $(PLACED_NETLIST): export THREADS := $(PNR_THREADS)
+$(LAYOUT_TARGETS): export RESULTS_DIR := $(BUILD)
+$(LAYOUT_TARGETS): export REPORTS_DIR := $(REPORTS)
+$(LAYOUT_TARGETS): export NETLIST := $(SYNTH_NETLIST)
+$(LAYOUT_TARGETS): export SDC_FILE := $(FUNC_SDC)
+$(LAYOUT_TARGETS): export THREADS := $(PNR_THREADS)
+$(LAYOUT_TARGETS): export LIBERTY_DIR := $(LIBERTY_DIR)
+
+# SEQUENTIAL LIBERTY
+# Every layout stage times the clock gates with copies of the kit's
+# sequential libraries that flow/mend_liberty.py writes.
+MENDED_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF TT,\
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib flow/mend_liberty.py
+	@mkdir -p $(@D)
+	python3 flow/mend_liberty.py $< $@
 
 # A stamp is taken of files that must exist first.
+$(STAGES:%=$(STAMPS)/%.sha256) $(STAMPS)/9_finish.sha256: | $(MENDED_LIBERTY)
 $(STAMPS)/2_floorplan.sha256: $(SYNTH_NETLIST)
 $(STAMPS)/3_pdn.sha256: $(BUILD)/2_floorplan.odb
 $(STAMPS)/4_scan.sha256: $(BUILD)/3_pdn.odb
 $(STAMPS)/5_global_place.sha256: $(BUILD)/4_scan.odb
 $(STAMPS)/6_detail_place.sha256: $(BUILD)/5_global_place.odb
+$(STAMPS)/7_cts.sha256: $(BUILD)/6_detail_place.odb
+$(STAMPS)/8_route.sha256: $(BUILD)/7_cts.odb
+$(STAMPS)/9_finish.sha256: $(BUILD)/8_route.odb
 $(STAMPS)/picture.sha256: $(PLACED_DEF)
+$(STAMPS)/final_gds.sha256: $(FINAL_DEF)
+$(STAMPS)/final_picture.sha256: $(FINAL_DEF)
 
 run_stage = mkdir -p $(LOGS) $(REPORTS); \
   $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
@@ -42,16 +68,45 @@ $(BUILD)/5_global_place.odb: $(call content,5_global_place,flow/5_global_place.t
 $(BUILD)/6_detail_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(call content,6_detail_place,flow/6_detail_place.tcl $(LAYOUT_COMMON) $(BUILD)/5_global_place.odb,$(LAYOUT_SETTINGS))
 	$(call run_stage,6_detail_place)
 
-# PICTURE
-# The router's database is not readable by the open tools, so the picture is
-# drawn from the DEF.
-$(PICTURE): $(call content,picture,flow/picture.tcl flow/platform.tcl $(PLACED_DEF),)
-	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ THREADS=$(PNR_THREADS) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
-	  || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+$(BUILD)/7_cts.odb: $(call content,7_cts,flow/7_cts.tcl $(LAYOUT_COMMON) $(BUILD)/6_detail_place.odb,$(LAYOUT_SETTINGS))
+	$(call run_stage,7_cts)
 
-.PHONY: layout pin-order check-floorplan
+$(BUILD)/8_route.odb: $(call content,8_route,flow/8_route.tcl $(LAYOUT_COMMON) $(BUILD)/7_cts.odb,$(LAYOUT_SETTINGS))
+	$(call run_stage,8_route)
+
+$(FINAL_FILES) &: $(call content,9_finish,flow/9_finish.tcl $(LAYOUT_COMMON) $(BUILD)/8_route.odb,$(LAYOUT_SETTINGS))
+	$(call run_stage,9_finish)
+
+# GDS
+# The DEF is merged with the kit's cell layouts. The SRAM views have no
+# layout, so their cells stay empty.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEF_FILES := $(TECH_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
+CELL_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(call content,final_gds,flow/merge_gds.py $(FINAL_DEF),)
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEF_FILES) --gds $(CELL_GDS_FILES) --allow-empty 'fake*' --out $@ \
+	  > $(LOGS)/final_gds.log 2>&1 || { tail -n 20 $(LOGS)/final_gds.log; exit 1; }
+
+# PICTURES
+# The router's database is not readable by the open tools, so each picture is
+# drawn from a DEF.
+draw = DEF_FILE=$(1) IMAGE_FILE=$(2) THREADS=$(PNR_THREADS) QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/$(notdir $(2)).log 2>&1 \
+  || { tail -n 20 $(LOGS)/$(notdir $(2)).log; exit 1; }
+
+$(PICTURE): $(call content,picture,flow/picture.tcl flow/platform.tcl $(PLACED_DEF),)
+	$(call draw,$(PLACED_DEF),$@)
+
+$(FINAL_PICTURE): $(call content,final_picture,flow/picture.tcl flow/platform.tcl $(FINAL_DEF),)
+	$(call draw,$(FINAL_DEF),$@)
+
+.PHONY: layout pin-order check-floorplan cts route finish
 layout: $(PLACED_DEF) $(PICTURE)
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb
+finish: $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
 
 pin-order:
 	python3 flow/make_pin_order.py

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] platform.tcl]
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set ::clock_tree_built 1
+load_stage $results/7_cts.odb
+check_endpoints
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M7, with M1 only for pin access, since M8 and M9 carry
+# the supply straps. A route that ends with overflow stops the stage.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $reports/8_congestion.rpt \
+  -guide_file $results/8_route.guide
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose -report_file_name $reports/8_placement_faults.rpt
+global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+write_layout_report $reports/8_global_route.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+
+# CHECKS
+global_connect
+check_supply_pins
+check_macros
+check_endpoints
+
+write_db $results/8_route.odb
+
+# REPORT
+# The router's patches are gone once parasitics are extracted, so the
+# database is written first.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+write_layout_report $reports/8_route.rpt
+set report [open $reports/8_route.rpt a]
+puts $report "router_violations $violations"
+close $report
+report_clock_latencies $reports/8_clock_latency.rpt
+report_lanes $reports/8_lanes.rpt
+puts "router violations: $violations"
