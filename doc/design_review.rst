@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had taken no part in i
 the requirements and the plan. They worked concrete cases through it and reported each fault with
 the case that shows it. DR-1 to DR-19 come from that review. DR-20 to DR-23 come from a second
 reading of the plan, and each of them also fails a seeded bug in the credit loop model (Credit
-loop model, section Counterexamples). The specification carries every fix. Bench runs are
-``+test=NAME`` runs of ``tb/lilac_frm_tb.sv``.
+loop model, section Counterexamples). DR-24 and DR-25 came up during the design work. The
+specification carries every fix, and DR-25 is open.
+
+Bench runs are ``+test=NAME`` runs of ``tb/lilac_frm_tb.sv``. C1 to C9 are the credit loop
+model's counterexamples, which the ``counterexamples`` run replays.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +29,8 @@ loop model, section Counterexamples). The specification carries every fix. Bench
        memory is used only while the head queue is full. A staged chunk moves to the head as soon
        as the memory holds nothing older, and the bypass is used only with the whole FIFO empty.
        Descriptor halves have their own write masks.
-     - ``table_writes`` (a write in each of the four chunk cycles of a lone flit), ``directed``
-       (a one-cycle credit gap in each)
+     - ``directed`` (a table write beside a lone flit at nine offsets, a crossbar credit held
+       back at 19 offsets)
    * - DR-2
      - serious
      - After one stall at line rate the buffer never empties again, so every chunk takes the
@@ -47,9 +50,8 @@ loop model, section Counterexamples). The specification carries every fix. Bench
      - serious
      - At W = 6 a stream of writes runs at 4.67 cycles per PBR flit, so sizing by cell count
        alone could pick a W that misses the rate.
-     - W is chosen within 7 to 12 (planned 8). The calculation for W = 6 and 7 is in the
-       specification, section Throughput.
-     - ``workload`` at the chosen W, with a write stream in its mix
+     - W is 8. The calculation for W = 6 and 7 is in the specification, section Throughput.
+     - ``workload`` (a write stream in its mix), ``model/throughput.py``
    * - DR-5
      - serious
      - Chunks with no occupied slot count as waiting input, so a lone header waits behind three
@@ -62,7 +64,7 @@ loop model, section Counterexamples). The specification carries every fix. Bench
        follow, while both partners take whole flits.
      - With no input waiting the window pads and sends empty chunks until the flit ends. A
        message arriving meanwhile takes the next chunk. Every flit is four chunks.
-     - ``directed`` (one message in each direction at idle)
+     - ``directed`` (one message in each direction at idle), ``model/repack.m``
    * - DR-7
      - serious
      - A flit of 16 long headers widens to eight output chunks and its last message waits four
@@ -84,8 +86,7 @@ loop model, section Counterexamples). The specification carries every fix. Bench
        jump by more than one step.
      - The lane A side channel is reset by the core reset only, and the forwarded clocks run
        through a lane reset. This is agreed with the link layer (integration notes).
-     - ``rx_a_reset`` (both directions in mid-traffic, transmit credits balance), counterexample
-       C5
+     - ``rx_a_reset`` (host-ward traffic loses nothing), C5
    * - DR-10
      - serious
      - A lane reset either lets a port in reset accept flits, or grants credits again for flits
@@ -93,7 +94,7 @@ loop model, section Counterexamples). The specification carries every fix. Bench
      - Receive ready is low during a lane reset and until both FIFOs have been empty for one
        round trip (32 cycles). Then exactly the free space is granted.
      - ``rx_a_reset``, ``rx_b_reset`` (buffer near full, an access in the first cycle after the
-       reset), counterexample C7
+       reset), C7
    * - DR-11
      - serious
      - A lane reset cuts chunk 2 after chunks 0 and 1 have passed the aligner, so the flit cannot
@@ -106,14 +107,15 @@ loop model, section Counterexamples). The specification carries every fix. Bench
      - A register write in the first cycle after a core reset is acknowledged and then wiped by
        the table init 200 cycles later.
      - Until the init ends the bridge takes no request, as if core were still in reset.
-     - ``core_reset`` (a table write and read in the first mgmt cycle after the reset)
+     - ``core_reset`` (a table write in the first mgmt cycle after the reset)
    * - DR-13
      - serious
      - A capture flop 25 ps early (within the skew target) with its data 40 ps late (within the
        matching target) leaves -11 ps of setup in the 130 ps receive window at SS.
      - Each data input is matched to its own capture flop's clock, arriving 0 to 40 ps ahead of
        it (aim 20 ps).
-     - lane report script (data-to-clock per flop, lane and corner), sign-off port budgets
+     - ``scripts/lane_report.tcl`` (data-to-clock per flop, lane and corner), sign-off port
+       budgets
    * - DR-14
      - serious
      - A long PBR header may straddle a chunk boundary at the crossbar input, so strip cannot
@@ -126,20 +128,20 @@ loop model, section Counterexamples). The specification carries every fix. Bench
        link layer would see a stuck credit bit and overrun, or stop after 32 flits.
      - Lane A's sideband flops load every cycle, the credit is a one-cycle pulse, and the
        forwarded clocks never stop.
-     - ``directed`` (a forward burst of more than 32 flits with no host-ward traffic)
+     - ``directed`` (a forward burst of 41 flits with no host-ward traffic)
    * - DR-16
      - minor
      - A W-way multiplexer per window slot is the wrong size, so the cell estimate used to pick W
        is off.
      - Each window slot's multiplexer has only the sources it can receive, about ten at any W.
-     - first synthesis cell count per W (runs/)
+     - run First synthesis (cells at W = 7, 8 and 12)
    * - DR-17
      - minor
      - The elastic FIFO writer never checks full, so a lane skew of more than about three cycles
        overruns silently.
      - The accepted skew is stated (three cycles), the writer tests full, and overruns are
        counted.
-     - ``directed`` (lane skew at the limit)
+     - ``directed`` (lane skew of +3 and -3 cycles, an overrun of each lane FIFO)
    * - DR-18
      - minor
      - It is not stated whether a table write applies to messages that arrive after it or to
@@ -151,7 +153,7 @@ loop model, section Counterexamples). The specification carries every fix. Bench
      - The crossbar outputs were said to miss the 445 ps budget with 350 ps of insertion.
      - No fault. Sign-off counts port budgets from the mean clock arrival at the port registers,
        so the insertion cancels. The port registers must sit within 30 ps of that mean.
-     - sign-off port budgets, clock report
+     - sign-off port budgets, ``scripts/clock_report.tcl``
    * - DR-20
      - serious
      - A core reset alone clears all our send credits, while the crossbar and the link layer, not
@@ -159,24 +161,41 @@ loop model, section Counterexamples). The specification carries every fix. Bench
      - Every sender drives an active level in a spare sideband bit (bit 12 of ``xbo_side`` and
        ``xbi_side``, bit 13 of ``rx_a`` and ``tx_a``). The receiver issues its free space again
        each time that level rises.
-     - ``core_reset`` (mid-traffic, both outputs resume at full rate), counterexample C1
+     - ``core_reset`` (mid-traffic, traffic resumes), C1
    * - DR-21
      - serious
      - A host flit without messages writes no buffered chunk, so its credit never returns and
        the link layer stops after 32 such flits.
      - A flit that ends with nothing pending writes an empty buffered chunk carrying the flit-end
        mark.
-     - ``random`` (empty flits in the mix), counterexample C2
+     - ``directed`` (40 empty host flits), C2
    * - DR-22
      - serious
      - The forwarded clock stopped during a core reset, so the link layer never saw our ready
        fall. It kept its old credits and took our new free space on top of them.
      - The forwarded clocks run at all times, and valid and ready are driven low in reset.
-     - ``core_reset`` (the link layer model sees ``tx_a`` bits 12 and 13 low), counterexample C3
+     - ``core_reset`` (the link layer model sees our ready low, the forwarded clocks run), C3
    * - DR-23
      - serious
      - A lane reset under crossbar backpressure loses one receive credit per reset. The cut flit
        is still buffered when ready rises, so it is not counted as free, and it returns no credit
        when it drains.
      - A cut flit occupies one flit until its last slot drains and then returns its credit.
-     - ``rx_a_reset``, ``rx_b_reset`` (with the crossbar withholding credits), counterexample C4
+     - ``rx_a_reset``, ``rx_b_reset`` (with the crossbar withholding credits), C4
+   * - DR-24
+     - serious
+     - The planned eight-entry elastic FIFO overruns by one half chunk when one lane runs the
+       accepted three cycles ahead of the other and a receive edge meets a core edge. An entry
+       is then held for six writes by the pointer round trip and three more by the skew.
+     - Ten entries, nine needed and one of margin (specification, section Elastic FIFO depth).
+     - ``tb/unit/frm_rx_lane_tb.sv`` run with ``+phase_a=0 +phase_b=0`` (receive edges on core
+       edges), full rate at lane skews of -3 to +3 cycles
+   * - DR-25
+     - minor
+     - At W = 7 the workload lost one cycle in 48 flits (4.021 cycles per flit). After a split
+       with a one-slot remainder, a buffered chunk holding one long header left two slots in the
+       window. A chunk of c slots after a remainder of r keeps the output busy only if
+       W - 8 + r + c >= 4, which W = 8 still misses for r = 1 and c = 2.
+     - Open. W = 8 gives 4.000 on the workload. Only W = 10 and larger meet the rule for every
+       mix, at about 2,000 cells a slot (specification, section Throughput).
+     - ``workload`` (``fwd_cycles_per_flit``)

@@ -39,9 +39,10 @@ link layer owner should confirm them.
   (32 cycles), so that every credit and flit sent before the fall arrives first.
 * A credit is a one-cycle pulse. It is never sent ahead of the ready rise it belongs to, and the
   link layer grants at most 63 flits.
-* When our transmit active level rises, the link layer issues its free space again. Our active
-  level stays low for the whole 256-cycle table init after a core reset, which is longer than any
-  flit we started before the reset takes to arrive.
+* When our transmit active level rises, the link layer issues its free space again, and credits
+  that reach us before that rise are ignored. Our active level stays low for the whole 256-cycle
+  table init after a core reset, which is longer than any flit we started before the reset takes
+  to arrive.
 
 Crossbar
 --------
@@ -52,9 +53,12 @@ Crossbar
   flit, and we complete a flit that we have started. While our ``xbi_ready`` is low we accept
   nothing.
 * Active is the sender's level. Each time our ``xbo_side`` bit 12 rises, the crossbar must issue
-  its free space again. Each time the crossbar's ``xbi_side`` bit 12 rises, we issue ours. The
-  crossbar drives that bit from the same register stage as its chunks, and keeps it and its ready
-  low for at least one credit round trip.
+  its free space again. Credits that reach us while that bit is low are ignored. Each time the
+  crossbar's ``xbi_side`` bit 12 rises, we issue ours. The crossbar drives that bit from the same
+  register stage as its chunks.
+* The crossbar keeps the partner timing rules of the interface document (section Flow control)
+  as the link layer does. They cover how long its ready and active levels stay low, how late it
+  may start a flit after our ``xbi_ready`` falls, and the order of a credit and its ready rise.
 * The chunks of one flit come in order but not necessarily in consecutive cycles.
 * Every crossbar port is registered at our east edge. The budgets (400 ps in, 445 ps out) count
   from the mean clock arrival at our port registers, which sit within 30 ps of that mean.

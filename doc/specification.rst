@@ -7,12 +7,10 @@ destination port ID (DPID) for every message, widens each header to port-based-r
 and repacks the messages into PBR flits for the crossbar. Toward the host it takes PBR flits from
 the crossbar, strips the port IDs and repacks the messages into host flits for two transmit lanes.
 Each direction carries one flit every four cycles at 1.125 GHz (T = 888.9 ps). There are 32
-copies per switch, each about 50,000 placed cells and fourteen SRAM macros in ASAP7.
+copies per switch, each with fourteen SRAM macros in ASAP7.
 
-What is seen at the ports and in the registers is given in the interface document (Lilac-FRM
-interface), which is the reference for every field, code and register. These notes give the
-structure behind it, the rules that the structure keeps, and the derivation of the main sizes,
-budgets and margins.
+What is seen at the ports and in the registers is specified in the interface document (Lilac-FRM
+interface).
 
 Formats
 -------
@@ -91,21 +89,25 @@ Lane aligner
 The aligner (``frm_lane_aligner``) pairs the heads of the two FIFOs into a 512-bit chunk. Both
 halves must carry the same start of flit, chunk number and lane sequence. A pair that differs is
 dropped and counted in ALIGN_ERRORS. Lane B may lead or trail lane A by up to three cycles, which
-the FIFO depth covers (see Sizes and margins).
+the FIFO depth covers (see Sizes and margins). The aligner only pops pairs, so the leading lane's
+entries wait in its FIFO for their partners.
 
 The aligner also runs the receive recovery. From a lane reset of either lane, or a fall of the
 link layer's active level, it discards every half chunk and holds receive ready low. It lets
 ready rise once the reset has ended, the link layer is active again, and both FIFOs have stayed
-empty for 32 core cycles. The header slots it discards are counted in DROP_COUNT.
+empty for 32 core cycles. The header slots it discards are counted in DROP_COUNT. A lane in reset
+writes nothing into its FIFO, so half chunks that arrive meanwhile never reach the aligner and are
+not counted.
 
 Unpacker
 ~~~~~~~~
 
-The unpacker (``frm_unpacker``) takes the chunks of a flit in order, drops the empty slots and
-packs the occupied ones four to a buffered chunk. It carries up to three slots into the next
-cycle and passes a partial chunk on when the next cycle brings no slot, so a message never waits
-for later traffic. It tracks the open message (its data slots still owed) across chunks and
-flits.
+The unpacker (``frm_unpacker``) takes the chunks of a flit in order, drops the empty slots and packs
+the occupied ones four to a buffered chunk. A chunk with start of flit and chunk number 0 is always
+taken. Any other chunk is taken only if its number is the next one of the open flit, and is
+otherwise dropped without a count. It carries up to three slots into the next cycle and passes a
+partial chunk on when the next cycle brings no slot, so a message never waits for later traffic. It
+tracks the open message (its data slots still owed) across chunks and flits.
 
 A flit that ends with nothing pending writes an empty buffered chunk that carries its flit-end
 mark, so an empty host flit returns its credit like any other.
@@ -161,36 +163,54 @@ Widen
 Widen (``frm_widen``) builds each PBR header from the host header, the DPID and PORT_ID as SPID,
 and adds the extension slot of a long header. Up to eight widened slots leave per buffered chunk,
 packed from slot 0. A buffered chunk with no slot to send (an empty chunk that only closes a
-flit) is taken and dropped here, so the repack never sees input that carries nothing. Widen gives
-the repack unit the total output size of the next chunk one cycle early.
+flit) is taken and dropped here, so the repack never sees input that carries nothing.
 
 Repack
 ~~~~~~
 
 The repack unit (``frm_repack``, one instance per direction) places widened slots into a window
 of WINDOW_SLOTS slots (W). The window's fill after this cycle's emission is the starting slot of
-the next chunk, so that recurrence must close in one cycle. It runs on the small counts that the
-descriptor gives a cycle early, and the slot crossbar follows it. Each window slot's multiplexer
-has only the sources it can receive (up to eight widened slots, its own hold and the shift by
-four), about ten at any W.
+the next chunk, so that recurrence must close in one cycle. Its counts are therefore summed a cycle
+early. Widen gives the size of the chunk that will be at its output next (the lookahead count),
+and the repack registers where that chunk would end in the window. An assertion compares the
+registered sum with the count that then arrives. The slot crossbar follows the counts. Each window
+slot's multiplexer has only the sources it can receive (up to eight widened slots, its own hold
+and the shift by four), about ten at any W. The placements with and without a chunk sent are
+built in parallel and the credit selects one late, which keeps the credit off the select path.
 
-* A buffered chunk's widened slots enter as far as they fit. A chunk may be split at a slot
-  boundary, and its rest then enters alone in the next cycle.
-* The window sends one output chunk in every cycle in which it holds four slots.
-* A long header never straddles a flit boundary. If it would start in slot 15, that slot is
-  padded.
-* When no buffered chunk waits, the window pads its partial chunk and then sends empty chunks
-  until the flit ends. A message that arrives meanwhile takes the next chunk of the same flit.
+In every cycle the window first sends and then places:
+
+1. It sends one output chunk if it holds four slots. Chunk 0 of a flit needs a credit from the
+   crossbar (host-ward, from the link layer).
+2. It places what fits of the widened chunk at its input behind the slots that are left.
+
+The rules of placement are these.
+
+* A widened chunk may be split at any slot boundary. ``w_ready`` is asserted only in the cycle
+  that places the chunk's last slot, so the rest stays in widen's output register and the repack
+  keeps only the count already taken. The rest takes the input alone in the next cycle, and the
+  next chunk waits behind it. With whole chunks only, the window can deadlock (Models, section
+  Decisions).
+* A long header never straddles a flit boundary. If it would start in the last slot of a flit,
+  that slot is padded and the header starts the next flit. The pad position is taken with the
+  chunk number after this cycle's emission.
+* Input is waiting only while widen's output register (strip's, host-ward) holds a chunk.
+  Chunks further up do not count, so a one-cycle gap upstream (a table access, say) flushes the
+  window. With fewer than four slots and no input waiting, the window pads its partial chunk and
+  sends it, and then sends empty chunks until the flit ends. A message that arrives meanwhile
+  takes the next chunk of the same flit. A flushed chunk 0 needs a credit like any other.
+* Empty slots leave with zero data.
+* Every window slot keeps the poison bit of the buffered chunk it came from, and an output chunk
+  carries poison if any of its occupied slots does. Poison is thus kept per buffered chunk.
 * Every flit is four chunks, and the order of messages is never changed.
-
-A flit starts only with a credit from the crossbar (or, host-ward, from the link layer).
 
 Crossbar output
 ~~~~~~~~~~~~~~~
 
-The crossbar output (``frm_xbar_out``) holds the output registers at the east edge and the flit
-credit counter for the crossbar (``frm_credit_count``, up to 63 credits). The counter is cleared
-while ``xbo_ready`` is low. Our active level on ``xbo_side`` bit 12 is the end of the table init.
+The crossbar output (``frm_xbar_out``) holds the output registers at the east edge and registers
+``xbo_credit`` and ``xbo_ready`` on the way in. The flit credit counter for the crossbar
+(``frm_credit_count``, up to 63 credits) is cleared while ``xbo_ready`` is low and until our active
+level rises. Our active level on ``xbo_side`` bit 12 is the end of the table init.
 
 Host-ward pipeline
 ------------------
@@ -211,8 +231,11 @@ Classifier
 The classifier (``frm_classifier``) is the unpacker's logic with host-form output sizes. It drops
 empty slots, packs four to a buffered chunk and writes descriptors. When the crossbar's active
 level falls it completes an open message with filler slots and closes the flit, as the unpacker
-does for a lane reset. A long PBR header cut off before its extension needs five fillers, so a cut
-crossbar flit can grow to 17 slots and five buffered chunks.
+does for a lane reset. It first flushes its carry, in one cycle, and then writes up to four
+fillers a cycle. A long PBR header cut off before its extension needs five fillers (the
+extension and four data slots), so completion takes up to three cycles. That is why the crossbar
+must keep its active level low for at least three cycles. A cut crossbar flit can grow to 17
+slots and five buffered chunks.
 
 Reverse flit buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -243,7 +266,8 @@ forwarded clock is ``core_clk`` through a clock gate cell whose enable is tied h
 all times, in core reset too. The sideband flops load every cycle. Lane A's sideband carries our
 receive credit as a one-cycle pulse, our receive ready level and our transmit active level. In
 reset every sideband flop, the valid bit included, is driven low, so the link layer sees our
-levels fall. The lane sequence counts the half chunks sent on the lane.
+levels fall. The lane sequence counts the half chunks sent on the lane. It starts at 0 after a
+core reset and then runs on, and both lanes send together, so they always carry the same value.
 
 Registers and register bridge
 -----------------------------
@@ -390,7 +414,10 @@ control). Both our receivers use ``frm_credit_return`` and both our senders use
   while it owes any. While the pair is false it owes nothing.
 * The sender counts credits up to 63, takes one to start a flit, and clears its count while it
   sees ready low. A flit it has started is completed.
-* Our active levels are the end of the table init.
+* Our active levels are the end of the table init. Our two senders also keep their counts clear
+  until that rise, because a credit that arrives during the init belongs to a grant made before
+  the core reset. Counting it let the crossbar output send more flits than the crossbar's reissue
+  allowed (counterexample C1).
 
 We checked these rules in a Murphi model of all four loops with every reset that reaches them,
 at any time (Credit loop model). It found the following rules necessary, and the design keeps
@@ -412,9 +439,11 @@ each of them.
   the recovery ends, the host-ward direction by taking the crossbar's active level with its
   chunks.
 
-The model also relies on the partners for one timing rule. A receiver keeps its ready low, and a
-sender its active level, for at least one credit round trip after it falls. Our own levels do so
-(32 cycles of lane recovery, 256 cycles of init).
+The model also relies on the partners' timing rules in the interface document (section Flow
+control). They bound how long a level stays low, how late a partner may start a flit after our
+ready falls, and how early a credit may follow a ready rise. Our own levels stay low for at least
+32 cycles (lane recovery) or 256 cycles (init), and the 23 cycles left to the partner are derived
+under Credit round trip.
 
 Latency
 -------
@@ -458,7 +487,8 @@ while the window sends four slots per cycle, so the last header leaves four cycl
 chunk was placed. Each stall cycle ahead of a message (a table access, say) adds one cycle while
 the message waits in the head queue, so the first flit after a table write reaches 17. The bound
 is 18. The bench reports the worst message as ``rx_latency_cycles`` from a phase of the workload
-run whose output stays below saturation, because a saturated phase measures queueing.
+run whose output stays below saturation, because a saturated phase measures queueing. The workload
+run gives 14.67 cycles.
 
 Throughput
 ----------
@@ -570,14 +600,54 @@ The bench reports ``fwd_cycles_per_flit`` (per PBR flit sent on ``xbo``) and
 which that direction's input never runs dry and its output always has credits. The mix includes
 long headers, write streams and empty slots. The target is 4.0 for both.
 
+Short chunks after a split
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write stream has only full buffered chunks. A mix also has short ones, which the unpacker
+passes on partly filled when the next cycle brings no slot. On the workload run W = 7 gave 4.021
+cycles per flit (one cycle lost in 48 flits) and W = 8 gives 4.000.
+
+The loss follows a split. A split fills the window to W. In the next cycle the window sends four
+slots and the remainder of r slots enters alone, which leaves W - 4 + r, at least four from W = 7
+up. In the cycle after that it sends four more and the next chunk of c slots enters, which leaves
+W - 8 + r + c. The window sends in the following cycle only if
+
+   W - 8 + r + c >= 4.
+
+At W = 7 the workload has a split with a one-slot remainder followed by a buffered chunk that holds
+a single long header (c = 2). That leaves two slots in the window, so one cycle sends nothing. At
+W = 8 the workload never meets a failing case, but a mix can, for instance r = 1 and c = 2. Since
+r and c are at least 1, only W = 10 and larger meet the condition for every r and c. We keep
+W = 8 and record this as an open weakness (design review, DR-25).
+
 Sizing
 ------
 
-WINDOW_SLOTS (in ``frm_pkg``) is the one sizing parameter. It is 8 (planned). The first synthesis
-of the whole RTL sets it to the value within 7 to 12 that brings the placed cells nearest 50,000,
-and the cell count for each W tried is kept with the runs. The range starts at 7 because W = 6
-cannot meet the rate (see Throughput). Our estimate at W = 8 is 15,000 to 20,000 flops and 45,000
-to 55,000 cells.
+WINDOW_SLOTS (in ``frm_pkg``) is the one sizing parameter, and it is 8. The plan was to take the
+value within 7 to 12 that brings the placed cells nearest 50,000 after the first synthesis of the
+whole RTL. The run First synthesis gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Cells
+     - Registers
+   * - 7
+     - 62,918
+     - 21,726
+   * - 8
+     - 64,973
+     - 21,987
+   * - 12
+     - 72,549
+     - 23,031
+
+Our estimate at W = 8 had been 15,000 to 20,000 flops and 45,000 to 55,000 cells. The window moves
+about 2,000 cells a slot, a small part of the total, so no W comes near 50,000 and the rate
+decides. W = 6 cannot meet it and W = 7 loses a cycle on the workload (see Throughput), so W = 8
+is the smallest window that meets it there. Placement adds about an eighth, and the run Placed
+trial had 71,319 placed cells at W = 7.
 
 Sizes and margins
 -----------------
@@ -597,19 +667,22 @@ Elastic FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
 The write side tests for full against the read pointer that has crossed back into its own
-domain, so an entry counts as used from its write until the writer sees it read.
+domain, so an entry counts as used from its write until the writer sees it read. Take a write at
+rx edge 0, with the core edges a fraction p of a cycle later (0 < p < 1).
 
-* The write pointer crosses to core in two core edges after the write, which with the unknown
-  phase makes the entry readable in the second core cycle.
-* The aligner pops it on the next edge.
-* The read pointer crosses back in two rx edges, so a write five edges after the first sees the
-  entry free.
-* Each of the two synchronizers may resolve one cycle late, which adds 2.
-* A lane that leads its partner by the accepted three cycles keeps each entry three cycles
-  longer.
+* The write pointer passes the two core flops at p and 1 + p, so the head is valid from 1 + p.
+* The aligner pops it at 2 + p.
+* The read pointer passes the two rx flops at 3 and 4.
+* The write at edge 5 is the first to see the entry free.
 
-At one half chunk per cycle the writer therefore needs 5 + 2 + 3 = 10 entries. The FIFO has ten,
-with a Gray code that is cyclic for any even depth.
+Each entry is thus held for five writes. A core edge just after an rx edge can make the write
+pointer's first flop miss, and a core edge just before one can make the read pointer's first flop
+miss, each costing a cycle. One phase cannot do both, so the round trip is 5 cycles, or 6 when the
+edges are close. A lane that runs the accepted three cycles ahead of its partner keeps each entry
+three cycles longer, because the aligner pops only pairs. At one half chunk per cycle the writer
+therefore needs 6 + 3 = 9 entries. Eight entries, as first planned, overran by one half chunk at
+three cycles of skew when a receive edge met a core edge (DR-24). The FIFO has ten entries, which
+leaves one of margin.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -630,8 +703,8 @@ flits.
 Floorplan
 ---------
 
-The block is one flat level, ``lilac_frm``. Fifty thousand cells and fourteen macros make a normal
-flat block, and a flat layout keeps the 512-bit buses free of partition budgets.
+The block is one flat level, ``lilac_frm``. About 70,000 placed cells and fourteen macros still
+make a normal flat block, and a flat layout keeps the 512-bit buses free of partition budgets.
 
 Outline
 ~~~~~~~
@@ -650,7 +723,32 @@ starting utilization.
 So the box is about 291 x 194 um with a notch of about 116 x 87 um. The lower band below the notch
 is 106.5 um high and the right arm is 174.4 um wide. The floorplan script repeats this sum from
 the synthesized netlist, with the core 1.08 um inside the die, so the outline follows the real
-cell area.
+cell area. The run Placed trial, at W = 7, measured the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Placed trial
+   * - Bounding box
+     - 290.6 x 193.7 um
+     - 301.8 x 201.2 um
+   * - Notch
+     - 116.2 x 87.2 um
+     - 120.7 x 90.5 um
+   * - Core area of the L
+     - 46,150 um2
+     - 48,699 um2
+   * - Utilization at floorplan
+     - 52%
+     - 51.9%
+   * - Cells
+     - 50,000
+     - 71,319 placed (63,401 synthesized)
+
+At W = 8 synthesis gives 240 um2 more cell area (run First synthesis), which adds about 460 um2 of
+core, under 1% of the outline.
 
 Placement
 ~~~~~~~~~
@@ -800,6 +898,14 @@ This is written as an output delay of -max -60 ps and -min 60 ps against the for
 its pin, with both checks moved onto the launching edge. The link layer captures on the falling
 edge, so it keeps T / 2 - 60 = 384 ps of setup and of hold at its pins.
 
+Only the forwarded clock passes its lane's clock gate and port buffer. With ideal clocks the
+window would therefore compare the launch flops' output with an edge that lacks that delay. The
+placement before the fix read -51.3 ps on ``tx_a`` at the slow corner (recorded in the run Placed
+trial). Until the clock
+tree is built, the constraints give ``tx_a`` and ``tx_b`` 60 ps of clock latency (an SS estimate)
+to stand for it. Once the tree is built every clock is propagated and the real branch delay
+replaces the estimate.
+
 Verification
 ------------
 
@@ -809,5 +915,8 @@ stream and back, and writes vectors into ``tests/cases``. The self-checking test
 output chunk against that stream. Its runs are ``workload`` (the throughput and latency figures and
 the activity for power), ``random``, ``core_reset``, ``rx_a_reset``, ``rx_b_reset``, ``mgmt_reset``
 (each reset alone in mid-traffic, with an access in the first cycle after it ends),
-``table_writes``, ``directed`` and ``counterexamples`` (the cases found by the models). Two Murphi
-models check the credit loops (Credit loop model) and the placement loop of the repack unit.
+``table_writes``, ``directed`` and ``counterexamples`` (the cases found by the models). Unit
+benches in ``tb/unit`` check single units, among them the receive lanes at every lane skew up to
+three cycles. Two Murphi models check the credit loops (Credit loop model) and the placement loop
+of the repack unit (Models), and ``model/throughput.py`` repeats the write stream calculation of
+Throughput for W = 6 to 12.
