@@ -5,11 +5,15 @@ SIM := poppy
 EQ := eqcheck
 
 SYNTH_THREADS := 8
-PNR_THREADS := 4
+PNR_THREADS := 8
 EQ_THREADS := 4
 EQ_WALL_S := 900
 
 PNR_FLAGS := -exit -no_init -no_splash -threads $(PNR_THREADS)
+# Procedures that stand for the layout tool's own commands, sourced by
+# flow/platform.tcl in every layout stage.
+PNR_COMMANDS := tools/pnr_commands.tcl
+export PNR_COMMANDS
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQ) --version 2>&1)
 
 # SYNTHESIS
