@@ -5,10 +5,12 @@ load_stage $results/2_floorplan.odb
 check_endpoints
 
 # CORE GRID
-# M6 and M8 run in the same direction and M7 carries no supply, so M8 repeats
-# the M6 straps exactly and joins each along its length by stacked vias. A
-# wider M8 strap over only some M6 straps leaves the others without a way up,
-# which the grid generator takes for an unrepaired channel.
+# Each layer runs across the one below: M5 up and down, M6 across, M7 up and
+# down, M8 across, M9 up and down. M6 and M8 run the same way, and the first
+# full pass joined them by vias stacked along their whole length, which left
+# M7 bars 300 um wide, against the rule of at most 640 nm across an M7 shape
+# (68 markers). M7 now carries straps of its own, 0.544 um wide, which is no
+# multiple of M7's 64 nm width, and each crossing takes one via array.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -16,15 +18,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
-# Default via arrays break the cut spacing of V6 and V8, so both stacks get
-# an explicit cut pitch.
+# Default via arrays break the cut spacing of V6, V7 and V8, so those
+# connections get an explicit cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS

@@ -332,11 +332,17 @@ close $report
 # SCAN ENABLE TREE
 # The enable reaches every scan flop and clock gate. Loads are split by
 # location into even groups of at most 24, each driven by a buffer at its
-# centre, and the buffers are grouped again until the port drives one group.
+# centre, and the buffers are grouped again until the port drives a single
+# root buffer. A port that drives a whole group itself spans the die with its
+# wire, and its slew then breaks the limit at the buffers.
 # Above the leaves the wires are long, so those buffers are stronger.
 set leaf_buffer [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
 set group_size 24
+
+# A trunk buffer drives at most six others, since those lie far apart. With
+# 24 of them over half the die, their inputs saw edges of 440 ps.
+set trunk_group_size 6
 
 proc split_group {points groups} {
   if {$groups == 1} {
@@ -367,10 +373,11 @@ foreach iterm [$scan_enable getITerms] {
 }
 set level 0
 set buffers 0
-while {[llength $loads] > $group_size} {
+while {[llength $loads] > 1} {
   set drivers {}
   set number 0
-  set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+  set size [expr {$level == 0 ? $group_size : $trunk_group_size}]
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
   foreach group [split_group $loads $groups] {
     set net [odb::dbNet_create $block "scan_en_tree_${level}_$number"]
     set master [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]

@@ -6,8 +6,43 @@ load_stage $results/5_global_place.odb
 check_endpoints
 
 # RESIZE
+# The scan enable's trunk crosses the die on long wires, which break the
+# slew limit unless buffered. Its nets and buffers are released to the
+# electrical repair here, while the leaf groups stay as stitched.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_buffer_[1-9]} [$inst getName]]} {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^scan_en_tree_[1-9]} [$net getName]]} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
+}
 estimate_parasitics -placement
 repair_design
+
+# The whole enable tree, with the buffers that the repair has just added, is
+# then held as it stands. Left free, the repairs after the clock tree moved
+# the trunk's loads together and sized its buffers down to BUFx2, which broke
+# the slew limit again at 16 pins.
+set pending [list [get_nets -of_objects [get_ports scan_en]]]
+set held 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set_dont_touch $net
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+      incr held
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+}
+puts "scan enable buffers held: $held"
 
 # DETAILED PLACEMENT
 detailed_placement

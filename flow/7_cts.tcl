@@ -9,9 +9,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers. They are taken off the clock now and hung on
-# the register tree once it stands.
+# The SRAM clock pins are taken off the clock while the tree is built, and
+# hung on the register tree once it stands, so that their arrival is set
+# here and not by the tree builder's own balancing of macros.
 set macro_clock_pins {}
 foreach inst [macro_instances] {
   foreach iterm [$inst getITerms] {
@@ -52,11 +52,14 @@ proc pin_arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
 }
 
-# Buffers of the core tree above the clock gates, and the latencies of the
-# registers that they clock directly.
+# Buffers of the core tree above the clock gates, the latencies of the
+# registers that they clock directly, and the leaf buffers that drive those
+# registers. New branches are never fed from a leaf, whose registers would
+# then be clocked late by the extra load.
 proc core_tree {} {
   set block [ord::get_db_block]
   set buffers {}
+  set leaves {}
   set latencies {}
   set pending [list [[$block findBTerm core_clk] getNet]]
   while {[llength $pending] > 0} {
@@ -72,13 +75,17 @@ proc core_tree {} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[is_register $inst]} {
         lappend latencies [pin_arrival $inst CLK]
+        set driver [driver_inst $net]
+        if {$driver ne "" && $driver ni $leaves} {
+          lappend leaves $driver
+        }
       }
     }
   }
-  return [list $buffers $latencies]
+  return [list $buffers $latencies $leaves]
 }
 
-lassign [core_tree] tree_buffers latencies
+lassign [core_tree] tree_buffers latencies tree_leaves
 set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 
 set dbu [$block getDbUnitsPerMicron]
@@ -86,10 +93,10 @@ set dbu [$block getDbUnitsPerMicron]
 # The buffer and its wire are first taken at 30 ps. A second pass chooses
 # again with the delay that each buffer was then timed at.
 proc tree_source {x y target {exclude {}}} {
-  global tree_buffers dbu
+  global tree_buffers tree_leaves dbu
   set best ""
   foreach buffer $tree_buffers {
-    if {$buffer in $exclude} {
+    if {$buffer in $exclude || $buffer in $tree_leaves} {
       continue
     }
     lassign [$buffer getLocation] bx by
@@ -240,8 +247,9 @@ detailed_placement
 # ahead of that flop's clock. The delay cells scale with the clock buffers
 # across corners (about 0.55 from SS to FF), so one choice serves both. They
 # are fractional drives, which repairs may not use, and are named here on
-# purpose. Each input gets the size whose timed lead is nearest 20 ps at both
-# corners, and a second cell only if the largest leaves it over 35 ps.
+# purpose. Each sits at its pin, where it also serves as the port's buffer,
+# and gets the size whose timed lead is nearest 20 ps at both corners. A
+# second cell follows only if the largest leaves the lead over 35 ps.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set data_lead 20.0
 estimate_parasitics -placement
@@ -266,8 +274,8 @@ dict for {lane captured} $capture_lanes {
   foreach entry $captured {
     lassign $entry inst port
     for {set step 0} {$step < 3 && [data_lead $inst $port slow] > $data_lead + 15.0} {incr step} {
-      set name [string map {. _ [ _ ] _ $ _ \\ {}} [$inst getName]]_delay_$step
-      set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins "[$inst getName]/D"] \
+      set name "[string map {[ _ ] {}} $port]_delay_$step"
+      set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets -of_objects [get_ports $port]] \
                   -buffer_name $name -net_name $name]
       set best ""
       foreach master $delay_cells {
@@ -285,6 +293,41 @@ dict for {lane captured} $capture_lanes {
   }
 }
 puts "receive delay cells: $delay_count"
+detailed_placement
+
+# PORT BUFFERS
+# Every input that switches meets a buffer before any gate. Registers take
+# their port directly at a data pin, and the clock pins have their own trees.
+# The buffers are kept from later repairs, which would take them out again.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set gates 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set data_pin [expr {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}}]
+    if {!$data_pin && ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {$gates > 0} {
+    set name "[string map {[ _ ] {}} [$bterm getName]]_port"
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+                  -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
 detailed_placement
 
 # TRANSMIT BRANCHES
@@ -401,7 +444,7 @@ foreach lane {tx_a tx_b} {
   if {$data_gate eq "" || [llength $side_flops] == 0} {
     error "cts: $lane has [llength $data_flops] gated and [llength $side_flops] plain launch flops"
   }
-  lassign [core_tree] tree_buffers latencies
+  lassign [core_tree] tree_buffers latencies tree_leaves
 
   # Branch buffer, fed from the tree so that the launch flops keep the
   # registers' mean latency. The branch, gate and leaf are first taken at
@@ -472,7 +515,7 @@ foreach lane {tx_a tx_b} {
   set below [expr {[average_clock_arrival $data_flops] - [pin_arrival $branch A]}]
   set input [$branch findITerm A]
   $input disconnect
-  lassign [core_tree] tree_buffers latencies
+  lassign [core_tree] tree_buffers latencies tree_leaves
   set source [tree_source $x $y [expr {$register_latency - $below}] [concat $cells $chain_cells $side_delay $side_leaf]]
   $input connect [[$source findITerm Y] getNet]
   estimate_parasitics -placement

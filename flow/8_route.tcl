@@ -27,6 +27,12 @@ estimate_parasitics -global_routing
 write_layout_report $reports/8_global_route.rpt
 
 # DETAILED ROUTE
+# Sign-off's extraction reads hold at the fast corner a few picoseconds worse
+# than the global routes did, so the routed design is repaired once more on
+# its own extraction. A last route puts back the patches that extraction
+# drops.
+detailed_route -verbose 1
+repair_on_extraction $platform_dir/rcx_patterns.rules 5 3
 detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
@@ -41,8 +47,7 @@ write_db $results/8_route.odb
 # REPORT
 # The router's patches are gone once parasitics are extracted, so the
 # database is written first.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_layout $platform_dir/rcx_patterns.rules -for_timing
 write_layout_report $reports/8_route.rpt
 set report [open $reports/8_route.rpt a]
 puts $report "router_violations $violations"

@@ -20,6 +20,5 @@ write_verilog $results/final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics
+extract_layout $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef

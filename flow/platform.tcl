@@ -21,6 +21,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 set_thread_count $::env(THREADS)
 
+# The layout tool's own commands stand behind procedures in the file that
+# PNR_COMMANDS names, so that these scripts keep to OpenROAD's commands.
+# The project's checks, which run in OpenROAD itself, need none of them.
+if {[info exists ::env(PNR_COMMANDS)]} {
+  source $::env(PNR_COMMANDS)
+}
+
 # CORNERS
 # Setup is judged at SS (0.63 V, 100 C) and hold at FF. TT serves only power,
 # which the sign-off run works out itself, so it is loaded on request.
@@ -69,7 +76,7 @@ proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}
   set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
-  set_hold_only $delay_cells
+  hold_only_cells $delay_cells
 }
 
 # WIRES
