@@ -87,13 +87,22 @@ model:
 endif
 
 # SIGN-OFF
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG) -j 4
+# From a clean checkout this builds the level through synthesis, layout and GDS,
+# runs the whole sign-off in both modes and records its figures in
+# runs/signoff.csv, then runs the project's own checks on the routed layout.
+# Every step runs even after another has failed, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/$(TOP)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
+	@mkdir -p $(LOGS); status=0; \
+	signoff run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks 2>&1 | tee $(LOGS)/checks.log || status=1; \
+	exit $$status
 
 # CI
 # The function checks run beside the layout flow, and every step runs even when
 # another has failed, so one landing shows all that it broke.
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-equivalence
 ci:

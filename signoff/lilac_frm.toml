@@ -1,6 +1,11 @@
 include = "signoff/lilac_frm.limits.toml"
 design = "design.json"
 
+# The timing audit traces each port of the wide lane buses on its own (about
+# 2.5 s a trace at 85,000 cells on one thread), over 2,000 ports in each mode.
+# The default time-out stopped it after an hour in the first full pass.
+patience = 12
+
 [files]
 synth = "build/lilac_frm/1_synth.v"
 def = "build/lilac_frm/final.def"
