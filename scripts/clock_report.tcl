@@ -5,6 +5,13 @@ set corner $::env(CORNERS)
 # TARGETS (ps)
 set insertion_limit 350.0
 set skew_limit 80.0
+# Crossbar port registers lie within this of their own mean arrival, from
+# which the crossbar budgets count. PORT_SPREAD_LIMIT overrides it, only to
+# see the check fail.
+set port_spread_limit 30.0
+if {[info exists ::env(PORT_SPREAD_LIMIT)]} {
+  set port_spread_limit $::env(PORT_SPREAD_LIMIT)
+}
 
 # CORE SINKS
 # Flops and macros are the sinks of the core tree. Clock gates pass the clock
@@ -83,6 +90,78 @@ if {[llength $all] == 0} {
   lappend lines "latest sinks:"
   foreach sink [lreverse [lrange $sorted end-4 end]] {
     lappend lines [format "  %10.1f %s" {*}$sink]
+  }
+}
+
+# CROSSBAR PORT REGISTERS
+# The registers that take an xbi_ or xbo_ input, or launch such an output,
+# directly or through buffers and inverters only.
+set arrival_of {}
+foreach sink [concat $flops $macros] {
+  dict set arrival_of [lindex $sink 1] [lindex $sink 0]
+}
+proc passes_through {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+set block [ord::get_db_block]
+set port_clock_pins {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^xb[io]_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  incr ports
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      # The database escapes the brackets of bus names, the timer does not.
+      set clock_pin "[string map {\\ {}} [$inst getName]]/CLK"
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        if {[dict exists $arrival_of $clock_pin]} {
+          dict set port_clock_pins $clock_pin 1
+        } elseif {[passes_through $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {[dict exists $arrival_of $clock_pin]} {
+          dict set port_clock_pins $clock_pin 1
+        } elseif {[passes_through $inst]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend pending [$input getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+if {$ports == 0} {
+  lappend faults "the crossbar ports were not found"
+}
+set port_sinks {}
+foreach name [dict keys $port_clock_pins] {
+  lappend port_sinks [list [dict get $arrival_of $name] $name]
+}
+lappend lines ""
+if {[llength $port_sinks] == 0} {
+  lappend faults "no crossbar port register was found"
+} else {
+  lassign [spread $port_sinks] earliest mean latest
+  set below [expr {$mean - $earliest}]
+  set above [expr {$latest - $mean}]
+  lappend lines [format "crossbar port registers %d: mean %.1f ps, earliest %.1f (-%.1f), latest %.1f (+%.1f), limit %.1f" \
+    [llength $port_sinks] $mean $earliest $below $latest $above $port_spread_limit]
+  if {$below > $port_spread_limit || $above > $port_spread_limit} {
+    lappend faults [format "crossbar port registers spread -%.1f / +%.1f ps about their mean, within %.1f wanted" \
+      $below $above $port_spread_limit]
   }
 }
 
