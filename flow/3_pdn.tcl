@@ -10,7 +10,9 @@ check_endpoints
 # full pass joined them by vias stacked along their whole length, which left
 # M7 bars 300 um wide, against the rule of at most 640 nm across an M7 shape
 # (68 markers). M7 now carries straps of its own, 0.544 um wide, which is no
-# multiple of M7's 64 nm width, and each crossing takes one via array.
+# multiple of M7's 64 nm width, and each crossing takes one via array. At a
+# pitch of 10.8 um the static drop came to 3.14% at SS (limit 3%, second full
+# pass), against 1.92% with the stacked vias, so M7 repeats the M6 pitch.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -18,7 +20,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 

@@ -420,6 +420,31 @@ global_connect
 read_checked_sdc $::env(SDC_FILE)
 global_placement -incremental -timing_driven -density $density
 
+# The refresh pulls the enable's root buffer to the port, since the port's
+# own net has a single load. Its net to the trunk then crossed the die
+# (310 um of wire) and broke the slew limit at the trunk's inputs once
+# routed. Each buffer of the tree is put back at the centre of its loads,
+# from the leaves up, and the detailed placement legalizes them.
+for {set tree_level 0} {$tree_level < $level} {incr tree_level} {
+  foreach inst [$block getInsts] {
+    if {![string match "scan_en_buffer_${tree_level}_*" [$inst getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [location [$iterm getInst]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr count
+      }
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+}
+
 # CHECKS
 check_supply_pins
 check_macros

@@ -22,6 +22,21 @@ foreach inst [macro_instances] {
   }
 }
 
+# CLOCK GATES
+# The RTL's gate wrapper instantiates the smallest gate, ICGx1 in RVT. In the
+# first layouts a receive FIFO entry's gate took 54 ps at SS to drive the
+# buffer behind it, a third of the lane's 150 ps insertion budget. Every gate
+# but the transmit lanes', whose branches are balanced by hand below, is made
+# an LVT ICGx4 before the trees are built.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match u_tx_lane_* [$inst getName]]} {
+    replace_cell [get_cells [$inst getName]] ICGx4_ASAP7_75t_L
+    incr gates
+  }
+}
+puts "clock gates sized up: $gates"
+
 # TREES
 estimate_parasitics -placement
 clock_tree_synthesis \
