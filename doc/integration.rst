@@ -93,7 +93,7 @@ and has 32 chains on ``scan_in`` and ``scan_out``.
 Power and IR drop
 -----------------
 
-The block takes its supplies on M9 straps at a 21.6 um pitch and uses M8 and M9 for its own grid,
+The block takes its supplies on M9 straps at a 21.6 um pitch and uses M5 to M9 for its own grid,
 so the top's grid must meet our M9 pins. Signals stay on M1 to M7. Our static IR drop stays under
 3% per rail, counted from our M9 pins, with the macros at 6 mW per 64x256, 2.5 mW per 256x32 and
 3 mW per register file (64 mW in all). The drop of the top's grid between its supply and our pins

@@ -825,11 +825,15 @@ Power grid
 ~~~~~~~~~~
 
 * M1 rails with the kit's M2 followpins.
-* M5 and M6 straps at a 5.4 um pitch over the whole core.
-* M8 and M9 straps at a 21.6 um pitch, with the block's supply pins on M9.
+* M5, M6 and M7 straps at a 5.4 um pitch over the whole core; M7's are
+  0.544 um wide, under M7's limit of 640 nm across a shape and no multiple
+  of its 64 nm width.
+* M8 straps at a 5.4 um pitch and M9 straps at a 21.6 um pitch, with the
+  block's supply pins on M9.
+* Each layer joins the next where their straps cross.
 * Macros join through M5 straps laid over their M4 supply stripes.
 
-M7 carries no supply and stays a signal layer, so signals use M1 to M7. Static IR drop must stay
+M7 shares its tracks between the straps and signals, which use M1 to M7. Static IR drop must stay
 under 3% per rail with 6 mW for each 64x256, 2.5 mW for each 256x32 and 3 mW for each register
 file (64 mW for the macros), counted from our M9 pins.
 

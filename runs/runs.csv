@@ -1,4 +1,10 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-first_synthesis,synthesis,-0.257,,,,,24923.7,62918
-placed_trial,detail placement,0.0086,0.0,,,,27556.4,71319
-first_full_pass,routed,-0.0148,-0.0757,0.0036,,68,28958.1,85340
+run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+first_synthesis,synthesis,synthesis,-0.257,,,,,24923.7,62918
+placed_trial,detail placement,flow,0.0086,0.0,,,,27556.4,71319
+first_full_pass,routed,sign-off,-0.0148,-0.0757,0.0036,,68,28958.1,85340
+lane_clocks,routed,sign-off,0.0056,0.0,0.0042,,,,
+second_full_pass,routed,sign-off,0.004337,0.0,0.006734,1748,0,29116.5,88705
+clock_gates,routed,flow,0.00467,0.0,0.00661,2064,,28879.0,84813
+fifo_bands,global route (stopped),flow,-0.176,-7.808,,,,,74156
+scan_enable_root,routed,flow,0.00849,0.0,0.00934,,,28743.9,82527
+m7_pitch,routed,flow,0.00582,0.0,0.00922,842,,28934.1,85840
