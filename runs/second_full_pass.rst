@@ -103,9 +103,12 @@ Diagnosis by class
   took 10 to 15 ps off (``runs/clock_gates.rst``); keeping the entries in a
   band under the pins made it worse. A receive tree whose every sink sits
   near the capture branch's insertion is the next work.
-* Clock slew at TT: 19 register clock pins of one leaf net in the forward
-  buffer reach 70.4 ps against 60. The tree stage aims at 37.5 ps on
-  estimated wires; the routed leaf has not been traced yet.
+* Clock slew at TT: 19 register clock pins in the forward buffer reach
+  70.4 ps against 60. The worst pin's leaf buffer
+  (``clkbuf_leaf_5__024346_``, ``BUFx12f``) drives 33 flops over 143 um of
+  routed wire, across a span of 45 um. The tree stage sets no largest
+  cluster span and aims at 37.5 ps on estimated wires; a span limit on the
+  leaf clusters is the next step.
 * Receive lead: per input, the window from the derated early clock less the
   late data to the late clock less the early data is about 26 ps wide at
   SS. Aimed at 20 ps on estimated wires, 43 ``rx_a`` and 187 ``rx_b`` inputs
