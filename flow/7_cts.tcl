@@ -38,10 +38,14 @@ foreach inst [$block getInsts] {
 puts "clock gates sized up: $gates"
 
 # TREES
+# A leaf cluster spans at most 25 um. Without a limit, one leaf in the
+# forward buffer drove 33 flops over 143 um of routed wire (a 45 um span),
+# and its clock slew came to 70.4 ps at TT against 60 (second full pass).
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_max_diameter 25 \
   -max_skew 50
 report_cts -out_file $reports/7_cts_tree.rpt
 

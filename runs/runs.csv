@@ -8,3 +8,4 @@ clock_gates,routed,flow,0.00467,0.0,0.00661,2064,,28879.0,84813
 fifo_bands,global route (stopped),flow,-0.176,-7.808,,,,,74156
 scan_enable_root,routed,flow,0.00849,0.0,0.00934,,,28743.9,82527
 m7_pitch,routed,flow,0.00582,0.0,0.00922,842,,28934.1,85840
+leaf_span,routed,sign-off (slack and electrical only),0.005802,0.0,0.008313,,,29096.1,87468

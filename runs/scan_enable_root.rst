@@ -56,3 +56,35 @@ at SS, TT and FF (41 minutes):
 Setup +5.6 / +14.2 / +19.0 ps and hold +9.2 / +11.5 / +2.3 ps in func at SS /
 TT / FF. The static drop, DRC and clock checks of this layout wait for the
 next whole run.
+
+Leaf cluster span
+-----------------
+
+The clock slew miss at TT of the second full pass (70.4 ps against 60 at 19
+pins) sat on one leaf buffer in the forward buffer that drove 33 flops over
+143 um of routed wire, across a span of 45 um. OpenROAD's timing of the
+flow's extraction at TT, with a 60 ps limit on clock paths, found the same
+19 pins (worst 70.0 ps) on that layout, and 14 (worst 61.2 ps) on the
+layout of commit c15a178.
+
+The tree stage now limits a leaf cluster's span to 25 um
+(``-sink_clustering_max_diameter``). On the resulting layout (flow of the
+commit after c15a178, eight threads): 87,468 cells, setup +5.9 / +19.0 ps
+and hold +8.9 / +9.8 ps at SS / FF by the flow's extraction, transmit pin
+spread 13.0 ps at SS, and no register clock pin over 60 ps at TT (worst
+44.6 ps) by the same OpenROAD timing. Lane report at SS: ``rx_a`` /
+``rx_b`` insertion 170.8 / 188.2 ps, leads 3.4 to 38.6 / -0.1 to 44.3 ps
+(212 ``rx_b`` inputs outside 0 to 40 ps); the receive misses stand.
+
+``signoff run --only slack,electrical -j 4`` on that layout, in both modes
+at SS, TT and FF (25 minutes)::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row lilac_frm:electrical:slew/*: remove the row
+   PASS  slack        42 of 42 items passed
+   figures: period_ns=0.8889 setup_slack_ns=0.005802 hold_slack_ns=0.008313
+
+Every slew and capacitance item passed; the one failing item says only that
+the pending row of the second full pass's slew miss has nothing under it on
+this layout. The row stays until a whole run of this flow confirms it. The
+clock slew at TT belongs to the clocks check, which this run left out.
