@@ -721,9 +721,9 @@ starting utilization.
 * Notch: 0.40 x 290.6 = 116.2 um wide and 0.45 x 193.7 = 87.2 um high.
 
 So the box is about 291 x 194 um with a notch of about 116 x 87 um. The lower band below the notch
-is 106.5 um high and the right arm is 174.4 um wide. The floorplan script repeats this sum from
-the synthesized netlist, with the core 1.08 um inside the die, so the outline follows the real
-cell area. The run Placed trial, at W = 7, measured the following.
+is 106.5 um high and the right arm is 174.4 um wide. Up to RTL freeze the floorplan script
+repeated this sum from the synthesized netlist, with the core 1.08 um inside the die, so the
+outline followed the real cell area. The run Placed trial, at W = 7, measured the following.
 
 .. list-table::
    :header-rows: 1
@@ -749,6 +749,23 @@ cell area. The run Placed trial, at W = 7, measured the following.
 
 At W = 8 synthesis gives 240 um2 more cell area (run First synthesis), which adds about 460 um2 of
 core, under 1% of the outline.
+
+At RTL freeze (commit 95cbf25) the outline was fixed, and the floorplan script now sets it as a
+constant, so that it stays put while the cell area moves during closure. The netlist of the
+freeze has 11,164 um2 of cells and 14,321 um2 of macros.
+
+* Core area at 52%: (11,164 + 14,321) / 0.52 = 49,010 um2.
+* For a die of height H the core is (1.5 H - 2.16)(H - 2.16) less the notch of
+  0.40 x 0.45 x 1.5 H^2, which gives H = 201.70 um.
+* Snapped to the grid: H = 747 rows of 0.270 um = 201.690 um, and the width 1.5 H = 302.535 um
+  becomes 5,602 sites of 0.054 um = 302.508 um.
+* Notch: 0.40 x 302.508 snapped to sites is 121.014 um, and 0.45 x 201.690 snapped to rows is
+  90.720 um.
+* Core area of the L: 300.348 x 199.530 - 121.014 x 90.720 = 48,950 um2, so utilization at
+  floorplan is 25,485 / 48,950 = 52.06%.
+
+The bounding box is 302.508 x 201.690 um = 61,012.8 um2, and the specification's limit on the die
+area is 61,013 um2.
 
 Placement
 ~~~~~~~~~

@@ -29,7 +29,8 @@ proc snap {value step} {
 
 # OUTLINE
 # The die is a 1.5:1 box with the northwest corner cut out for the link-layer
-# block. It is sized so that cells and macros fill 52% of the L-shaped core.
+# block. Its size was fixed at RTL freeze, when cells and macros filled 52% of
+# the L-shaped core, and it stays put while repairs move the cell area.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,19 +43,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.52
+set height 201.690
 set aspect 1.5
 set notch_width_share 0.40
 set notch_height_share 0.45
 set margin 1.08
-
-# For a die of height h the L's core is (1.5 h - 2 margin)(h - 2 margin) less
-# the notch of 0.4 x 0.45 x 1.5 h^2. Solved for h.
-set target [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$aspect * (1.0 - $notch_width_share * $notch_height_share)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set die_height [snap $height $row_height]
 set die_width [snap [expr {$aspect * $die_height}] $site_width]
