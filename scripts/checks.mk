@@ -77,3 +77,18 @@ scan-shift: $(CELL_MODELS)/models.f
 
 four-state:
 	SIM=$(SIM) scripts/four_state.sh $(REPORTS)/four_state.rpt $(LOGS)
+
+# CELL KINDS AND HOLD BUFFERS
+# Run by the router, since it reads the stage database, which the open tools cannot. Any
+# routed or post-tree database can be named, for example build/lilac_frm/7_cts.odb.
+CELL_KINDS_DATABASE ?= $(FINAL_ODB)
+
+.PHONY: cell-kinds
+cell-kinds: | $$(MENDED_LIBERTY)
+	@mkdir -p $(REPORTS) $(LOGS)
+	@rm -f $(REPORTS)/cell_kinds.rpt $(REPORTS)/hold_paths.rpt
+	$(check_env) DATABASE=$(CELL_KINDS_DATABASE) SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(REPORTS)/cell_kinds.rpt \
+	  PATHS_FILE=$(REPORTS)/hold_paths.rpt \
+	  $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/cell_kinds.tcl > $(LOGS)/cell_kinds.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/cell_kinds.log; exit 1; }
+	@cat $(REPORTS)/cell_kinds.rpt
