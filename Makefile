@@ -86,6 +86,8 @@ model:
 	@echo "model/model.mk is missing, so there is no model to run"; exit 1
 endif
 
+-include tb/proofs/proofs.mk
+
 # SIGN-OFF
 # From a clean checkout this builds the level through synthesis, layout and GDS,
 # runs the whole sign-off in both modes and records its figures in
