@@ -776,8 +776,12 @@ Each direction runs straight along one arm of the L, so no 512-bit bus turns the
   FIFOs below them. The forward front (aligner, unpacker, buffer write staging) sits under them in
   the west part of the lower band.
 * Forward buffer: the four 64x256 macros in one row along the south edge, as two facing pairs with
-  a 10 um channel each (4 x 33.25 + 2 x 10 = 153 um), with the descriptor macro on top of the
-  junction of the pairs.
+  a 10 um channel each, and the descriptor macro between the pairs with its pins facing east into a
+  4.8 um channel of its own (4 x 33.25 + 8.36 + 4.8 + 2 x 10 = 166.2 um). The row starts 20.6 um
+  from the west edge, so the south pins (register port, resets, scan) take the first 18 um of that
+  edge. With the descriptor on top of the pairs' junction the blockage reached 76 um up the
+  110 um band below the notch, and global routing overflowed in the 35 um left above it, where
+  the wires from the receive lanes to lookup and repack cross (run Descriptor row).
 * Lookup: the four table copies east of the buffer row along the south edge, as two facing pairs
   with an 8 um channel each (49.4 um), beyond a gap for the core clock entry.
 * Forward back (lookup logic, widen, repack, crossbar output) above and east of the macro row,

@@ -191,19 +191,18 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# Forward buffer along the south edge, two facing pairs whose backs meet in
-# the middle. Banks 0 and 2 are mirrored so that their pins face east.
-set row_width [expr {4 * $bank_width + 2 * $buffer_channel}]
+# Forward buffer along the south edge, two facing pairs, with the forward
+# descriptor queue between them. Banks 0 and 2 and the queue are mirrored so
+# that their pins face east, and the queue's pins have a channel of their own
+# in front of bank 2's back. A queue on top of the pairs' junction reached
+# 76 um up the lower band, and the wires that cross the band from the lanes
+# to lookup and repack overflowed the 35 um left above it.
+set descriptor_channel 4.8
+set row_width [expr {4 * $bank_width + $descriptor_width + $descriptor_channel + 2 * $buffer_channel}]
 set forward_right [expr {$clock_x - $clock_gap / 2}]
 set forward_left [expr {$forward_right - $row_width}]
-place_row $forward_banks {MY R0 MY R0} [list 0 $buffer_channel 0 $buffer_channel] \
-  $forward_left $core_bottom east up
-
-# Forward descriptor on top of the junction of the two pairs, pins east toward
-# lookup and repack.
-set junction [micron [[[lindex $forward_banks 1] getBBox] xMax]]
-set forward_top [micron [[[lindex $forward_banks 0] getBBox] yMax]]
-place_on_track $forward_descriptor [expr {$junction - $descriptor_width / 2}] $forward_top MY up
+place_row [linsert $forward_banks 2 $forward_descriptor] {MY R0 MY MY R0} \
+  [list 0 $buffer_channel 0 $descriptor_channel $buffer_channel] $forward_left $core_bottom east up
 
 # ID tables east of the clock gap, two facing pairs.
 set table_left [expr {$clock_x + $clock_gap / 2}]
@@ -253,6 +252,11 @@ foreach {west east} [list [lindex $forward_banks 0] [lindex $forward_banks 1] \
   set top [micron [[$west getBBox] yMax]]
   channel_blockages $left $right $bottom $top $top [expr {$top + 10.0}]
 }
+set left [micron [[$forward_descriptor getBBox] xMax]]
+set right [micron [[[lindex $forward_banks 2] getBBox] xMin]]
+set bottom [micron [[$forward_descriptor getBBox] yMin]]
+set top [micron [[$forward_descriptor getBBox] yMax]]
+channel_blockages $left $right $bottom $top $top [expr {$top + 10.0}]
 foreach {west east} [list [lindex $reverse_banks 0] [lindex $reverse_banks 1] \
                        [lindex $reverse_banks 2] [lindex $reverse_banks 3]] {
   set left [micron [[$west getBBox] xMax]]

@@ -47,7 +47,9 @@ south += bus("reg_addr", 16) + bus("reg_wdata", 32) + ["reg_ack"] + bus("reg_rda
 south += ["core_rst_n", "rx_a_rst_n", "rx_b_rst_n", "test_mode", "scan_en"]
 for i in range(32):
     south += [f"scan_in[{i}]", f"scan_out[{i}]"]
-for port, position in spread(south, 0.005, 0.07):
+# They stay west of the forward buffer row, whose first bank starts 20.6 um
+# from the west edge.
+for port, position in spread(south, 0.005, 0.06):
     rows.append((port, "south", "M5", position))
 
 # The core clock enters between the forward buffer row and the ID tables,
