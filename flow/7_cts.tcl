@@ -179,13 +179,17 @@ dict for {inst entry} $macro_buffers {
 }
 detailed_placement
 
-# RECEIVE CAPTURE TREES
-# The tree builder balances the capture flops against the FIFO entries behind
-# their clock gates, which puts them near 190 ps (slow corner). Each lane's
-# capture flops get a tree of their own instead: one root beside the flops,
-# fed straight from the clock pin, and leaves of at most 24 flops along the
-# rows. The FIFO entries stay on the built tree and are clocked later, which
-# only adds setup time on the capture to FIFO paths.
+# RECEIVE LANE TREES
+# The tree builder gives each receive FIFO entry one clock gate, whose 266
+# flops spread up to 160 um along the lane, and clocked the entries at 171 to
+# 188 ps (slow corner) behind three buffer levels. The capture flops had a
+# short branch of their own at 79 ps, so the lane's insertion broke 150 ps and
+# the capture flops sat far from the lane's mean arrival. Each lane's tree is
+# rebuilt here with one depth for every sink: the clock pin drives a root, the
+# root about ten branches, each branch about four taps, and each tap about
+# eight gate copies and leaf buffers. A gate copy clocks ten or fewer flops of
+# one entry and takes the entry gate's own enable and test enable, so every
+# FIFO entry is clocked at the depth of the capture flops.
 proc place_cell {master name x y} {
   global db block
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -205,113 +209,486 @@ proc centroid {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-set capture_leaf_size 24
+# A net never takes the name of an instance: a SPEF reader takes the net's
+# nodes (name:index) for the instance's pins and drops their parasitics.
+proc clock_net {name} {
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "cts: net $name would take the name of an instance"
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Registers below a lane's clock pin, through the built buffers and one level
+# of clock gates. Returns the gates with their registers, the ungated
+# registers and the buffers.
+proc lane_sinks {lane} {
+  set gates [dict create]
+  set plain {}
+  set buffers {}
+  set pending [list [list [[[ord::get_db_block] findBTerm ${lane}_clk] getNet] ""]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net gate
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend buffers $inst
+        lappend pending [list [[$inst findITerm Y] getNet] $gate]
+      } elseif {[string match ICG* $master] && $gate eq ""} {
+        dict set gates $inst {}
+        lappend pending [list [[$inst findITerm GCLK] getNet] $inst]
+      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {$gate eq ""} {
+          lappend plain $inst
+        } else {
+          dict lappend gates $gate $inst
+        }
+      } else {
+        error "cts: $lane clock reaches [$inst getName] ($master) at [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $gates $plain $buffers]
+}
+
+# The scan-enable tree's nets are kept from repairs, and a gate copy joins
+# its branch all the same.
+proc join_net {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+# Groups of equal size, at most size cells each, cut across the longer side
+# of their box in turn, so that each group stays compact.
+proc even_groups {insts size} {
+  set count [expr {([llength $insts] + $size - 1) / $size}]
+  if {$count <= 1} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 0 [lmap inst $insts {list [lindex [$inst getLocation] $axis] $inst}]] {lindex $pair 1}]
+  set first_count [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first_count / $count)}]
+  return [concat [even_groups [lrange $sorted 0 [expr {$cut - 1}]] [expr {int(ceil(double($cut) / $first_count))}]] \
+                 [even_groups [lrange $sorted $cut end] [expr {int(ceil(double([llength $sorted] - $cut) / ($count - $first_count)))}]]]
+}
+
+proc mean_arrival {insts pin} {
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + [pin_arrival $inst $pin]}]
+  }
+  return [expr {$total / [llength $insts]}]
+}
+
+# The size whose mean arrival at the registers is nearest the target.
+proc size_to_target {cell masters registers target} {
+  set best ""
+  foreach master $masters {
+    replace_cell [get_cells [$cell getName]] $master
+    set gap [expr {abs([mean_arrival $registers CLK] - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  replace_cell [get_cells [$cell getName]] $best
+  return $best
+}
+
+# The lane trees are built from SLVT cells, about a fifth faster than LVT at
+# the slow corner, and well inside the SLVT share. An ICGx4 took 73 ps to
+# drive 32 flops (slow corner) and an ICGx5 about 40 ps to drive 16, so a
+# gate copy drives at most 10. The DC gates load their clock with 5.9 fF
+# against 2.2 fF for an ICGx5. Without the level of branches, a root that
+# drove 13 taps of 24 loads each gave the same mean arrival and twice the
+# spread.
+set gate_leaf_size 10
+set plain_leaf_size 16
+set tap_loads 8
+set branch_taps 4
+set root_branches 5
+set capture_lead 20.0
+set lane_gate ICGx5_ASAP7_75t_SL
+set branch_sizes {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tap_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set leaf_sizes {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set capture_lanes {}
+set lane_trees {}
 foreach lane {rx_a rx_b} {
   set captured [capture_flops ${lane}_data]
-  set flops {}
+  lassign [lane_sinks $lane] gates plain buffers
+  set port_net [[$block findBTerm ${lane}_clk] getNet]
+
+  # Take the built tree down to the registers and gates.
   set old_nets {}
-  foreach entry $captured {
-    set inst [lindex $entry 0]
-    set clock_pin [$inst findITerm CLK]
-    lappend old_nets [$clock_pin getNet]
-    $clock_pin disconnect
-    lappend flops $inst
+  foreach inst $plain {
+    [$inst findITerm CLK] disconnect
+  }
+  dict for {gate registers} $gates {
+    foreach inst $registers {
+      [$inst findITerm CLK] disconnect
+    }
+    [$gate findITerm CLK] disconnect
+    lappend old_nets [[$gate findITerm GCLK] getNet]
+    [$gate findITerm GCLK] disconnect
+  }
+  foreach buffer $buffers {
+    lappend old_nets [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
   }
   foreach net [lsort -unique $old_nets] {
-    remove_unloaded $net
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
 
-  lassign [centroid $flops] x y
-  set root [place_cell BUFx16f_ASAP7_75t_L ${lane}_capture_root $x $y]
-  set root_net [odb::dbNet_create $block ${lane}_capture_clock]
-  $root_net setSigType CLOCK
-  [$root findITerm A] connect [[$block findBTerm ${lane}_clk] getNet]
-  [$root findITerm Y] connect $root_net
-  set tree_cells [list $root]
+  # The event counters sit by their synchronizers in core, up to 150 um from
+  # the lane, where their clock would need a branch of its own. Every ungated
+  # register is brought inside the box of the lane's FIFO entries and capture
+  # flops.
+  set lane_registers [concat {*}[dict values $gates] [lmap entry $captured {lindex $entry 0}]]
+  set box_left [tcl::mathfunc::min {*}[lmap inst $lane_registers {lindex [$inst getLocation] 0}]]
+  set box_right [tcl::mathfunc::max {*}[lmap inst $lane_registers {lindex [$inst getLocation] 0}]]
+  set box_bottom [tcl::mathfunc::min {*}[lmap inst $lane_registers {lindex [$inst getLocation] 1}]]
+  set box_top [tcl::mathfunc::max {*}[lmap inst $lane_registers {lindex [$inst getLocation] 1}]]
+  set moved 0
+  foreach inst $plain {
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, $box_left), $box_right)}]
+    set inside_y [expr {min(max($y, $box_bottom), $box_top)}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr moved
+    }
+  }
 
-  set by_x {}
-  foreach inst $flops {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
-  }
-  set by_x [lsort -integer -index 0 $by_x]
-  set leaves [expr {([llength $by_x] + $capture_leaf_size - 1) / $capture_leaf_size}]
-  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-    set members {}
-    foreach pair [lrange $by_x [expr {$leaf * [llength $by_x] / $leaves}] \
-                    [expr {($leaf + 1) * [llength $by_x] / $leaves - 1}]] {
-      lappend members [lindex $pair 1]
+  # Leaves: gate copies over each entry's flops, and buffers over the ungated
+  # registers. Each entry gate stays in use for its first group.
+  set leaves {}
+  set copy_number 0
+  set leaf_number 0
+  dict for {gate registers} $gates {
+    set first 1
+    foreach group [even_groups $registers $gate_leaf_size] {
+      lassign [centroid $group] x y
+      if {$first} {
+        set copy $gate
+        replace_cell [get_cells [$copy getName]] $lane_gate
+        $copy setLocation [expr {round($x)}] [expr {round($y)}]
+        set first 0
+      } else {
+        set copy [place_cell $lane_gate ${lane}_entry_gate_$copy_number $x $y]
+        foreach pin {ENA SE} {
+          join_net [$copy findITerm $pin] [[$gate findITerm $pin] getNet]
+        }
+        incr copy_number
+      }
+      set net [clock_net ${lane}_leaf_clock_$leaf_number]
+      [$copy findITerm GCLK] connect $net
+      foreach inst $group {
+        [$inst findITerm CLK] connect $net
+      }
+      lappend leaves [list $copy CLK $group]
+      incr leaf_number
     }
-    lassign [centroid $members] x y
-    set buffer [place_cell BUFx8_ASAP7_75t_L ${lane}_capture_leaf_$leaf $x $y]
-    set net [odb::dbNet_create $block ${lane}_capture_clock_$leaf]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root_net
-    [$buffer findITerm Y] connect $net
-    foreach inst $members {
-      [$inst findITerm CLK] connect $net
-    }
-    lappend tree_cells $buffer
   }
-  foreach inst $tree_cells {
-    set_dont_touch [get_cells [$inst getName]]
+  set capture_insts [lmap entry $captured {lindex $entry 0}]
+  set other [lmap inst $plain {expr {$inst in $capture_insts ? [continue] : $inst}}]
+  set capture_leaves {}
+  foreach registers [list $other $capture_insts] kind {other capture} {
+    foreach group [even_groups $registers $plain_leaf_size] {
+      lassign [centroid $group] x y
+      set leaf [place_cell BUFx8_ASAP7_75t_SL ${lane}_clock_leaf_$leaf_number $x $y]
+      set net [clock_net ${lane}_leaf_clock_$leaf_number]
+      [$leaf findITerm Y] connect $net
+      foreach inst $group {
+        [$inst findITerm CLK] connect $net
+      }
+      if {$kind eq "other"} {
+        lappend leaves [list $leaf A $group]
+      } else {
+        lappend capture_leaves [list $leaf $group]
+      }
+      incr leaf_number
+    }
+  }
+
+  # Taps over the leaves, branches over the taps, and roots beside the clock
+  # pin, each for about five branches. One root for lane B's ten branches
+  # reached its far branch 15 ps late, and a root at the centre of the
+  # branches hung 20 um of wire on the pin's driver, which cost 10 ps.
+  set taps {}
+  set tap_number 0
+  foreach group [even_groups [lmap entry $leaves {lindex $entry 0}] $tap_loads] {
+    lassign [centroid $group] x y
+    set tap [place_cell BUFx12f_ASAP7_75t_SL ${lane}_clock_tap_$tap_number $x $y]
+    set net [clock_net ${lane}_tap_clock_$tap_number]
+    [$tap findITerm Y] connect $net
+    set registers {}
+    foreach cell $group {
+      foreach entry $leaves {
+        if {[lindex $entry 0] eq $cell} {
+          [$cell findITerm [lindex $entry 1]] connect $net
+          set registers [concat $registers [lindex $entry 2]]
+        }
+      }
+    }
+    lappend taps [list $tap $registers]
+    incr tap_number
+  }
+  set branches {}
+  set branch_number 0
+  foreach group [even_groups [lmap entry $taps {lindex $entry 0}] $branch_taps] {
+    lassign [centroid $group] x y
+    set branch [place_cell BUFx16f_ASAP7_75t_SL ${lane}_clock_branch_$branch_number $x $y]
+    set net [clock_net ${lane}_branch_clock_$branch_number]
+    [$branch findITerm Y] connect $net
+    set registers {}
+    foreach tap $group {
+      [$tap findITerm A] connect $net
+      foreach entry $taps {
+        if {[lindex $entry 0] eq $tap} {
+          set registers [concat $registers [lindex $entry 1]]
+        }
+      }
+    }
+    lappend branches [list $branch $registers]
+    incr branch_number
+  }
+  # The capture flops' leaves hang on the nearest branch, a tap's delay ahead
+  # of the rest of the lane. The derated lead window grows by a tenth of the
+  # clock and data delays, and at 135 ps of insertion it was 57 ps wide at SS
+  # against the 40 ps allowed. The capture flops stay within the port skew
+  # limit of the lane's mean arrival.
+  foreach entry $capture_leaves {
+    lassign [[lindex $entry 0] getLocation] x y
+    set nearest ""
+    foreach branch [lmap item $branches {lindex $item 0}] {
+      lassign [$branch getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $branch
+        set nearest_distance $distance
+      }
+    }
+    [[lindex $entry 0] findITerm A] connect [[$nearest findITerm Y] getNet]
+  }
+
+  set pin_box [[$block findBTerm ${lane}_clk] getBBox]
+  set root_number 0
+  foreach group [even_groups [lmap entry $branches {lindex $entry 0}] $root_branches] {
+    set root [place_cell BUFx24_ASAP7_75t_SL ${lane}_clock_root_$root_number [$pin_box xMin] [expr {[$pin_box yMin] - 4 * $dbu}]]
+    set net [clock_net ${lane}_root_clock_$root_number]
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $net
+    foreach branch $group {
+      [$branch findITerm A] connect $net
+    }
+    set_dont_touch [get_cells [$root getName]]
+    incr root_number
   }
   dict set capture_lanes $lane $captured
-  puts "$lane capture tree: [llength $flops] flops, $leaves leaves"
+  dict set lane_trees $lane [list $branches $taps $leaves $capture_leaves]
+  puts "$lane tree: $branch_number branches, [llength $taps] taps, [llength $leaves] leaves, $copy_number gate copies, [llength $plain] ungated registers ($moved moved)"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Branches, taps and leaf buffers are sized in turn, each so that the
+# registers below it meet the lane's mean arrival.
+dict for {lane tree} $lane_trees {
+  lassign $tree branches taps leaves capture_leaves
+  set registers [concat {*}[lmap entry $branches {lindex $entry 1}]]
+  foreach level [list $branches $taps] sizes [list $branch_sizes $tap_sizes] {
+    set target [mean_arrival $registers CLK]
+    foreach entry $level {
+      size_to_target [lindex $entry 0] $sizes [lindex $entry 1] $target
+    }
+  }
+  set target [mean_arrival $registers CLK]
+  foreach entry $leaves {
+    lassign $entry cell pin group
+    if {$pin eq "A"} {
+      size_to_target $cell $leaf_sizes $group $target
+    }
+  }
+  foreach entry $capture_leaves {
+    size_to_target [lindex $entry 0] $leaf_sizes [lindex $entry 1] [expr {$target - $capture_lead}]
+  }
+  set captured_registers [concat {*}[lmap entry $capture_leaves {lindex $entry 1}]]
+  lassign [spread [lmap inst $captured_registers {pin_arrival $inst CLK}]] low high
+  puts [format "%s capture flops: %d, arrival %.1f to %.1f ps" $lane [llength $captured_registers] $low $high]
+  set registers [concat $registers $captured_registers]
+  set arrivals [lmap inst $registers {pin_arrival $inst CLK}]
+  lassign [spread $arrivals] low high
+  puts [format "%s tree: registers %d, arrival %.1f to %.1f ps, mean %.1f ps" $lane [llength $arrivals] $low $high [mean_arrival $registers CLK]]
+  foreach level [list $branches $taps $leaves $capture_leaves] {
+    foreach entry $level {
+      set_dont_touch [get_cells [[lindex $entry 0] getName]]
+    }
+  }
 }
 detailed_placement
 
 # RECEIVE DATA DELAYS
-# Each receive input is delayed so that it reaches its capture flop 20 ps
-# ahead of that flop's clock. The delay cells scale with the clock buffers
-# across corners (about 0.55 from SS to FF), so one choice serves both. They
+# Each receive input is delayed so that it reaches its capture flop between 0
+# and 40 ps ahead of that flop's clock, counted as the lane report counts it:
+# the least lead is the early clock less the late data, the most lead the
+# late clock less the early data, over both data edges. The lane trees are
+# SLVT, so SLVT delay cells scale with them from SS to FF, and the LVT ones
+# add finer steps. An HB4xp67 falls 18 ps slower than it rises at SS, and
+# one in a chain left the window 51 ps wide, so only the cells whose edges
+# differ by 3 ps or less are used: BUFx2, HB1xp67 and HB2xp67. The HB cells
 # are fractional drives, which repairs may not use, and are named here on
-# purpose. Each sits at its pin, where it also serves as the port's buffer,
-# and gets the size whose timed lead is nearest 20 ps at both corners. A
-# second cell follows only if the largest leaves the lead over 35 ps.
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set data_lead 20.0
+# purpose. Each chain sits at its pin, where it also serves as the port's
+# buffer. Cells are added while the most lead at either corner stays over
+# 36 ps, each of the size that leaves the widest margin to the window at both
+# corners. The sizes are chosen again once the cells are legalized, since a
+# chain can move 10 um from its pin.
+set delay_cells {}
+foreach vt {SL L} {
+  foreach master {BUFx2 HB1xp67 HB2xp67} {
+    lappend delay_cells ${master}_ASAP7_75t_$vt
+  }
+}
+set lead_least 0.0
+set lead_most 40.0
 estimate_parasitics -placement
 
-proc data_lead {inst port corner} {
-  set clock [late_rise [get_pins "[$inst getName]/CLK"] $corner]
-  set data [expr {[late_edge [get_pins "[$inst getName]/D"] $corner] - [late_edge [get_ports $port] $corner]}]
-  return [expr {$clock - $data}]
+# Early and late arrival at a pin, over the rising edge or both edges.
+proc arrival_window {pin corner edges} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set early {}
+  set late {}
+  foreach line [split $text "\n"] {
+    if {[regexp {\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $line -> rise_early rise_late fall_early fall_late]} {
+      set pairs [list $rise_early $rise_late]
+      if {$edges eq "both"} {
+        lappend pairs $fall_early $fall_late
+      }
+      foreach {value_early value_late} $pairs {
+        if {[string is double -strict $value_early] && [string is double -strict $value_late]} {
+          lappend early $value_early
+          lappend late $value_late
+        }
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
-proc lead_miss {inst port} {
-  global corners data_lead
-  set miss 0.0
-  foreach corner $corners {
-    set miss [expr {max($miss, abs([data_lead $inst $port $corner] - $data_lead))}]
+# The lead window at each corner, as {least most} pairs. Where a gate joins
+# the port's path to a register's (the valid bit's reset, for example), the
+# arrival at D is read from the port's own paths.
+proc port_path_window {port pin corner} {
+  set arrivals {}
+  foreach kind {min max} {
+    set path [find_timing_paths -from [get_ports $port] -to $pin -path_delay $kind -corner $corner]
+    lappend arrivals [get_property $path arrival]
   }
-  return $miss
+  return $arrivals
+}
+
+proc lead_windows {inst port} {
+  global corners
+  set name [$inst getName]
+  set source [driver_inst [[$inst findITerm D] getNet]]
+  set chained [expr {$source eq "" || [regexp {^(BUF|HB)} [[$source getMaster] getName]]}]
+  set windows {}
+  foreach corner $corners {
+    lassign [arrival_window [get_pins $name/CLK] $corner rise] clock_early clock_late
+    if {$chained} {
+      lassign [arrival_window [get_pins $name/D] $corner both] data_early data_late
+    } else {
+      lassign [port_path_window $port [get_pins $name/D] $corner] data_early data_late
+    }
+    lassign [arrival_window [get_ports $port] $corner both] port_early port_late
+    lappend windows [list [expr {$clock_early - ($data_late - $port_late)}] [expr {$clock_late - ($data_early - $port_early)}]]
+  }
+  return $windows
+}
+
+proc lead_margin {inst port} {
+  global lead_least lead_most
+  set margin ""
+  foreach window [lead_windows $inst $port] {
+    lassign $window least most
+    set corner_margin [expr {min($least - $lead_least, $lead_most - $most)}]
+    if {$margin eq "" || $corner_margin < $margin} {
+      set margin $corner_margin
+    }
+  }
+  return $margin
+}
+
+proc most_lead {inst port} {
+  return [tcl::mathfunc::max {*}[lmap window [lead_windows $inst $port] {lindex $window 1}]]
+}
+
+proc best_delay {cell inst port} {
+  global delay_cells
+  set best ""
+  foreach master $delay_cells {
+    replace_cell $cell $master
+    set margin [lead_margin $inst $port]
+    if {$best eq "" || $margin > $best_margin} {
+      set best $master
+      set best_margin $margin
+    }
+  }
+  replace_cell $cell $best
+  return $best_margin
 }
 
 set delay_count 0
+set delay_chains {}
 dict for {lane captured} $capture_lanes {
   foreach entry $captured {
     lassign $entry inst port
-    for {set step 0} {$step < 3 && [data_lead $inst $port slow] > $data_lead + 15.0} {incr step} {
+    set chain {}
+    for {set step 0} {$step < 6 && [most_lead $inst $port] > $lead_most - 4.0} {incr step} {
       set name "[string map {[ _ ] {}} $port]_delay_$step"
       set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets -of_objects [get_ports $port]] \
                   -buffer_name $name -net_name $name]
-      set best ""
-      foreach master $delay_cells {
-        replace_cell $cell $master
-        set miss [lead_miss $inst $port]
-        if {$best eq "" || $miss < $best_miss} {
-          set best $master
-          set best_miss $miss
-        }
-      }
-      replace_cell $cell $best
-      set_dont_touch $cell
+      best_delay $cell $inst $port
+      lappend chain $cell
       incr delay_count
     }
+    lappend delay_chains [list $inst $port $chain]
   }
 }
-puts "receive delay cells: $delay_count"
+detailed_placement
+estimate_parasitics -placement
+set margins {}
+foreach entry $delay_chains {
+  lassign $entry inst port chain
+  set margin [lead_margin $inst $port]
+  foreach cell $chain {
+    set margin [best_delay $cell $inst $port]
+  }
+  foreach cell $chain {
+    set_dont_touch $cell
+  }
+  lappend margins [list $margin $port [llength $chain]]
+}
+set margins [lsort -real -index 0 $margins]
+puts [format "receive delay cells: %d, least margin to the lead window: %.1f ps" $delay_count [lindex $margins 0 0]]
+foreach entry [lrange $margins 0 9] {
+  puts [format "  %s: margin %.1f ps with %d delay cells" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+}
 detailed_placement
 
 # PORT BUFFERS
@@ -383,12 +760,6 @@ proc leaf_groups {insts size} {
     lappend groups $members
   }
   return $groups
-}
-
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
 }
 
 proc move_clock_pins {insts net} {
@@ -619,8 +990,13 @@ restrict_cells
 set_wire_parasitics
 estimate_parasitics -placement
 
+# Hold is repaired here only where it fails on estimated wires. With a margin
+# of 0 or more, the repair also pads every endpoint that meets hold narrowly,
+# and a margin of 5 ps put 9,500 buffers on scan shift paths whose flop drives
+# the next scan input directly, most of which kept 5 ps or more once routed
+# (second full pass). A margin just under 0 leaves the padding out.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.01
 detailed_placement
 check_placement -verbose -report_file_name $reports/7_placement_faults.rpt
 

@@ -303,8 +303,8 @@ proc remove_unloaded {net} {
 
 # LANE REGISTERS
 # Capture flops are the registers whose D pin an input port reaches through
-# at most three gates. Launch flops are the registers behind an output port,
-# through buffers and inverters.
+# at most three gates, not counting buffers and delay cells. Launch flops are
+# the registers behind an output port, through buffers and inverters.
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -328,10 +328,14 @@ proc capture_flops {port_prefix} {
           if {[[$iterm getMTerm] getName] eq "D"} {
             dict set flops [$inst getName] [list $inst [$bterm getName]]
           }
-        } elseif {$depth < 3} {
+        } else {
+          set next [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? $depth : $depth + 1}]
+          if {$next > 3} {
+            continue
+          }
           foreach output [$inst getITerms] {
             if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-              lappend pending [list [$output getNet] [expr {$depth + 1}]]
+              lappend pending [list [$output getNet] $next]
             }
           }
         }
