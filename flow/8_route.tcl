@@ -14,11 +14,13 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/8_conge
   -guide_file $results/8_route.guide
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is repaired where it fails, without the repair's padding of endpoints
+# that meet it narrowly (a margin just under 0, as in the tree stage).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.01
 detailed_placement
 check_placement -verbose -report_file_name $reports/8_placement_faults.rpt
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
@@ -27,12 +29,6 @@ estimate_parasitics -global_routing
 write_layout_report $reports/8_global_route.rpt
 
 # DETAILED ROUTE
-# Sign-off's extraction reads hold at the fast corner a few picoseconds worse
-# than the global routes did, so the routed design is repaired once more on
-# its own extraction. A last route puts back the patches that extraction
-# drops.
-detailed_route -verbose 1
-repair_on_extraction $platform_dir/rcx_patterns.rules 5 3
 detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 

@@ -3,7 +3,7 @@
 # depends on a stamp of its inputs' contents, so it reruns only when a script,
 # the constraints, the pin table or the database before it really changed.
 LIBERTY_DIR := $(BUILD)/liberty
-STAGES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_route
+STAGES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_route 8_eco
 PLACED_DEF := $(BUILD)/6_detail_place.def
 PLACED_NETLIST := $(BUILD)/6_detail_place.v
 PICTURE := $(BUILD)/6_detail_place.png
@@ -44,7 +44,8 @@ $(STAMPS)/5_global_place.sha256: $(BUILD)/4_scan.odb
 $(STAMPS)/6_detail_place.sha256: $(BUILD)/5_global_place.odb
 $(STAMPS)/7_cts.sha256: $(BUILD)/6_detail_place.odb
 $(STAMPS)/8_route.sha256: $(BUILD)/7_cts.odb
-$(STAMPS)/9_finish.sha256: $(BUILD)/8_route.odb
+$(STAMPS)/8_eco.sha256: $(BUILD)/8_route.odb
+$(STAMPS)/9_finish.sha256: $(BUILD)/8_eco.odb
 $(STAMPS)/picture.sha256: $(PLACED_DEF)
 $(STAMPS)/final_gds.sha256: $(FINAL_DEF)
 $(STAMPS)/final_picture.sha256: $(FINAL_DEF)
@@ -74,7 +75,13 @@ $(BUILD)/7_cts.odb: $(call content,7_cts,flow/7_cts.tcl $(LAYOUT_COMMON) $(BUILD
 $(BUILD)/8_route.odb: $(call content,8_route,flow/8_route.tcl $(LAYOUT_COMMON) $(BUILD)/7_cts.odb,$(LAYOUT_SETTINGS))
 	$(call run_stage,8_route)
 
-$(FINAL_FILES) &: $(call content,9_finish,flow/9_finish.tcl $(LAYOUT_COMMON) $(BUILD)/8_route.odb,$(LAYOUT_SETTINGS))
+# ECO
+# The last violations are mended on the routed database by a stage of its
+# own, so that a change to it reruns only this stage and the finish.
+$(BUILD)/8_eco.odb: $(call content,8_eco,flow/8_eco.tcl $(LAYOUT_COMMON) $(BUILD)/8_route.odb,$(LAYOUT_SETTINGS))
+	$(call run_stage,8_eco)
+
+$(FINAL_FILES) &: $(call content,9_finish,flow/9_finish.tcl $(LAYOUT_COMMON) $(BUILD)/8_eco.odb,$(LAYOUT_SETTINGS))
 	$(call run_stage,9_finish)
 
 # GDS
@@ -102,10 +109,11 @@ $(PICTURE): $(call content,picture,flow/picture.tcl flow/platform.tcl $(PLACED_D
 $(FINAL_PICTURE): $(call content,final_picture,flow/picture.tcl flow/platform.tcl $(FINAL_DEF),)
 	$(call draw,$(FINAL_DEF),$@)
 
-.PHONY: layout pin-order check-floorplan cts route finish
+.PHONY: layout pin-order check-floorplan cts route eco finish
 layout: $(PLACED_DEF) $(PICTURE)
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 finish: $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
 
 pin-order:
