@@ -99,6 +99,82 @@ signoff: $(SYNTH_NETLIST) $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks 2>&1 | tee $(LOGS)/checks.log || status=1; \
 	exit $$status
 
+# HAND-OFF
+# The views and the lane report are made from the routed layout of one run.
+# HANDOFF_BUILD may name the folder of an earlier run, whose files are then
+# read as they stand, and HANDOFF_COMMIT the commit that built it.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := SS TT FF
+platform_corner = $(patsubst $(1):%,%,$(filter $(1):%,SS:slow TT:typical FF:fast))
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+  $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
+HANDOFF_INPUTS := $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.spef flow/handoff.tcl $(LAYOUT_COMMON)
+
+handoff_run = mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LOGS); \
+  RESULTS_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+  THREADS=$(PNR_THREADS) LIBERTY_DIR=$(LIBERTY_DIR) $(1) \
+  $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(LOGS)/$(2).log 2>&1 \
+  || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/$(TOP)_model.sdc &: \
+    $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
+	$(call handoff_run,VIEW=constraints MODE=func SDC_FILE=$(FUNC_SDC),handoff_func)
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
+	$(call handoff_run,VIEW=constraints MODE=shift SDC_FILE=constraints/$(TOP)_shift.sdc,handoff_shift)
+
+# One session a corner, so that each model holds its own corner's clock
+# latency.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_model.sdc $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
+	$(call handoff_run,VIEW=model CORNERS=$(call platform_corner,$*) MODEL_NAME=$(TOP)_$*,handoff_$*)
+
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# same extraction.
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_BUILD)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# MODEL CHECK
+# Each timing model is timed under a plain top and compared, port by port,
+# with the routed netlist and its extraction at the same corner.
+MODEL_CHECK := $(BUILD)/model_check
+model_check_run = mkdir -p $(MODEL_CHECK) $(LOGS); \
+  SIDE=$(1) CORNERS=$(call platform_corner,$*) NETLIST_FILE=$(HANDOFF_BUILD)/final.v \
+  SPEF_FILE=$(HANDOFF_BUILD)/final.spef MODEL_FILE=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+  ABSTRACT_FILE=$(HANDOFF_DIR)/$(TOP).lef MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_model.sdc \
+  WORK_DIR=$(MODEL_CHECK) OUTPUT_FILE=$@ THREADS=$(PNR_THREADS) LIBERTY_DIR=$(LIBERTY_DIR) \
+  $(PNR) $(PNR_FLAGS) scripts/model_check.tcl > $(LOGS)/model_check_$*_$(1).log 2>&1 \
+  || { tail -n 20 $(LOGS)/model_check_$*_$(1).log; exit 1; }
+
+$(MODEL_CHECK)/%.flat.txt: $(HANDOFF_BUILD)/final.v $(HANDOFF_BUILD)/final.spef $(HANDOFF_WORK)/$(TOP)_model.sdc \
+    scripts/model_check.tcl | $(MENDED_LIBERTY)
+	$(call model_check_run,flat)
+
+$(MODEL_CHECK)/%.model.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/$(TOP)_model.sdc \
+    scripts/model_check.tcl | $(MENDED_LIBERTY)
+	$(call model_check_run,model)
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_VIEWS) handoff-check
+
+handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/$(corner).flat.txt $(MODEL_CHECK)/$(corner).model.txt)
+	@mkdir -p $(REPORTS)
+	python3 scripts/model_check.py --report $(REPORTS)/model_check.rpt \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(MODEL_CHECK)/$(corner).flat.txt:$(MODEL_CHECK)/$(corner).model.txt)
+
 # CI
 # The function checks run beside the layout flow, and every step runs even when
 # another has failed, so one landing shows all that it broke.

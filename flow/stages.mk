@@ -113,38 +113,3 @@ pin-order:
 
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --build $(BUILD) --pins flow/pin_order.csv
-
-# HAND-OFF VIEWS
-# Timing models are written one corner a session.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_FILES := $(HANDOFF_DIR)/lilac_frm.lef $(HANDOFF_DIR)/lilac_frm_func.sdc $(HANDOFF_DIR)/lilac_frm_shift.sdc \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lilac_frm_%.lib) \
-  $(HANDOFF_DIR)/lilac_frm.v $(HANDOFF_DIR)/lilac_frm.spef $(HANDOFF_DIR)/lilac_frm.gds
-
-handoff_run = mkdir -p $(HANDOFF_DIR) $(LOGS); \
-  RESULTS_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(PNR_THREADS) LIBERTY_DIR=$(LIBERTY_DIR) $(1) \
-  $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(LOGS)/$(2).log 2>&1 \
-  || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
-
-$(HANDOFF_DIR)/lilac_frm.lef $(HANDOFF_DIR)/lilac_frm_func.sdc $(HANDOFF_DIR)/lilac_frm_model.sdc &: \
-    $(FINAL_ODB) flow/handoff.tcl $(LAYOUT_COMMON)
-	$(call handoff_run,VIEW=constraints MODE=func SDC_FILE=$(FUNC_SDC),handoff_func)
-
-$(HANDOFF_DIR)/lilac_frm_shift.sdc: $(FINAL_ODB) flow/handoff.tcl $(LAYOUT_COMMON)
-	$(call handoff_run,VIEW=constraints MODE=shift SDC_FILE=constraints/$(TOP)_shift.sdc,handoff_shift)
-
-$(HANDOFF_DIR)/lilac_frm_%.lib: $(HANDOFF_DIR)/lilac_frm_model.sdc $(FINAL_SPEF) flow/handoff.tcl $(LAYOUT_COMMON)
-	$(call handoff_run,VIEW=model CORNERS=$* SDC_FILE=$(FUNC_SDC),handoff_$*)
-
-$(HANDOFF_DIR)/lilac_frm.v: $(FINAL_NETLIST)
-	cp $< $@
-
-$(HANDOFF_DIR)/lilac_frm.spef: $(FINAL_SPEF)
-	cp $< $@
-
-$(HANDOFF_DIR)/lilac_frm.gds: $(FINAL_GDS)
-	cp $< $@
-
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
