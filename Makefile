@@ -167,13 +167,32 @@ $(MODEL_CHECK)/%.model.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).le
     scripts/model_check.tcl | $(MENDED_LIBERTY)
 	$(call model_check_run,model)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check lane-doc
 handoff: $(HANDOFF_VIEWS) handoff-check
 
 handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/$(corner).flat.txt $(MODEL_CHECK)/$(corner).model.txt)
 	@mkdir -p $(REPORTS)
 	python3 scripts/model_check.py --report $(REPORTS)/model_check.rpt \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(MODEL_CHECK)/$(corner).flat.txt:$(MODEL_CHECK)/$(corner).model.txt)
+
+# LANE REPORT
+# doc/lane_report.rst is generated from the lane figures at every corner and
+# committed with its generator. The figures come from the lane report script
+# itself, so they are timed where that check is timed.
+LANE_FIGURES := $(BUILD)/lane_figures
+LANE_DOC := doc/lane_report.rst
+
+$(LANE_FIGURES)/%.txt: $(HANDOFF_BUILD)/final.def $(HANDOFF_BUILD)/final.spef scripts/lane_figures.tcl \
+    scripts/lane_report.tcl scripts/layout_timing.tcl | $(MENDED_LIBERTY)
+	@mkdir -p $(@D) $(LOGS)
+	CORNERS=$(call platform_corner,$*) DEF_FILE=$(HANDOFF_BUILD)/final.def SPEF_FILE=$(HANDOFF_BUILD)/final.spef \
+	  REPORT_FILE=$(@D)/$*.rpt FIGURES_FILE=$@ $(check_env) \
+	  $(OPENROAD) -no_splash -exit scripts/lane_figures.tcl > $(LOGS)/lane_figures_$*.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/lane_figures_$*.log; exit 1; }
+
+lane-doc: $(HANDOFF_CORNERS:%=$(LANE_FIGURES)/%.txt) scripts/lane_doc.py
+	python3 scripts/lane_doc.py --commit $(HANDOFF_COMMIT) --output $(LANE_DOC) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(LANE_FIGURES)/$(corner).txt:$(LANE_FIGURES)/$(corner).rpt)
 
 # CI
 # The function checks run beside the layout flow, and every step runs even when
