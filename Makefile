@@ -167,7 +167,7 @@ $(MODEL_CHECK)/%.model.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).le
     scripts/model_check.tcl | $(MENDED_LIBERTY)
 	$(call model_check_run,model)
 
-.PHONY: handoff handoff-check lane-doc
+.PHONY: handoff handoff-check lane-doc pin-table check-pin-table
 handoff: $(HANDOFF_VIEWS) handoff-check
 
 handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/$(corner).flat.txt $(MODEL_CHECK)/$(corner).model.txt)
@@ -193,6 +193,15 @@ $(LANE_FIGURES)/%.txt: $(HANDOFF_BUILD)/final.def $(HANDOFF_BUILD)/final.spef sc
 lane-doc: $(HANDOFF_CORNERS:%=$(LANE_FIGURES)/%.txt) scripts/lane_doc.py
 	python3 scripts/lane_doc.py --commit $(HANDOFF_COMMIT) --output $(LANE_DOC) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(LANE_FIGURES)/$(corner).txt:$(LANE_FIGURES)/$(corner).rpt)
+
+# PIN TABLE
+# The link-layer pin table in doc/integration.rst is written from the pin
+# order and checked against the pins of the routed layout.
+pin-table:
+	python3 scripts/pin_table.py --pins flow/pin_order.csv --def $(HANDOFF_BUILD)/final.def --commit $(HANDOFF_COMMIT) --write
+
+check-pin-table:
+	python3 scripts/pin_table.py --pins flow/pin_order.csv --def $(HANDOFF_BUILD)/final.def --commit $(HANDOFF_COMMIT)
 
 # CI
 # The function checks run beside the layout flow, and every step runs even when

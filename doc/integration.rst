@@ -2,37 +2,105 @@ Lilac-FRM integration notes
 ===========================
 
 Lilac-FRM is placed once per switch port, 32 times per switch. Its L-shaped outline wraps the
-port's link layer block, which sits in the notch at the northwest corner, and its east edge faces
+port's link-layer block, which sits in the notch at the northwest corner, and its east edge faces
 the crossbar. The receive lanes enter on the notch's horizontal edge, the transmit lanes leave on
 its vertical edge, the crossbar ports lie on the east edge (output lower, input upper), and the
 register port, the resets, scan and ``core_clk`` are on the south edge. Every port and register
 is specified in the interface document (Lilac-FRM interface). These notes give what the chip
-around the block must provide.
+around the block must provide and what it gets.
 
-Link layer
-----------
+A figure marked [95cbf25] comes from the routed layout of the second full pass (commit 95cbf25),
+its extraction and its sign-off run. The hand-off views of these notes were made from that same
+database. Every such figure will be replaced by that of the final run.
 
-We agreed the following rules with the link layer.
+Outline
+-------
 
+The die is an L in a box of 302.508 x 201.690 um, with a notch of 121.014 x 90.720 um cut out of
+its northwest corner. The outline was fixed at RTL freeze (commit 95cbf25), so the final run keeps
+these edges. The rows start 1.08 um inside every edge.
+
+Nothing of ours lies in the notch: no cell, wire, strap or pin. The abstract's obstructions cover
+the L on every layer from the wells to M8, so the top can place the link-layer block against both
+notch edges and route freely in the notch. Towards the notch we keep the following.
+
+* Our lane pins sit on the notch edges and reach 0.5 um into the L. The link-layer pins must meet
+  them at the same coordinate and on the same layer, and their wires cross the edge straight.
+* The receive capture flops lie in the rows right below the horizontal edge, and the transmit
+  launch flops in a strip of 16 um along the vertical edge, so the top must not push routing or
+  cells of its own into the L there.
+* Our M9 supply straps stop about 1 um short of the notch, so none of them runs over it.
+
+Link-layer boundary
+-------------------
+
+The pin order on both notch edges is the committed pin table ``flow/pin_order.csv``, which the
+floorplan reads. The table below is written from it by ``make pin-table``, and
+``make check-pin-table`` fails when the table, the pin order and the pins of the routed layout
+disagree. Each lane keeps its bits in order with its forwarded clock pin at the centre. Every pin
+sits on a track of its layer, so the pitch varies by one track (48 nm), and the exact coordinate
+of every pin is in the abstract.
+
+.. pin table begin
+
+Coordinates are those of the routed layout of commit 95cbf25, in um from the southwest corner
+of the die. The notch's horizontal edge lies at y = 110.970 from x = 0 to 121.014, and
+its vertical edge at x = 121.014 from y = 110.970 to 201.690. Every pin is 0.024 um
+wide and reaches 0.5 um into the block from its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Edge
+     - Layer
+     - Order
+     - Span (um)
+     - Clock pin (um)
+     - Pitch (um)
+   * - ``rx_a``
+     - notch, horizontal (south side of the link layer)
+     - M5
+     - ``rx_a_data[0]`` to ``[135]``, ``rx_a_clk``, ``rx_a_data[136]`` to ``[271]``, west to east
+     - x = 2.412 to 58.092
+     - x = 30.252
+     - 0.192 to 0.240 (mean 0.205)
+   * - ``rx_b``
+     - notch, horizontal (south side of the link layer)
+     - M5
+     - ``rx_b_data[0]`` to ``[135]``, ``rx_b_clk``, ``rx_b_data[136]`` to ``[271]``, west to east
+     - x = 62.940 to 118.572
+     - x = 90.780
+     - 0.192 to 0.240 (mean 0.205)
+   * - ``tx_a``
+     - notch, vertical (east side of the link layer)
+     - M4
+     - ``tx_a_data[0]`` to ``[135]``, ``tx_a_clk``, ``tx_a_data[136]`` to ``[271]``, south to north
+     - y = 158.124 to 199.884
+     - y = 179.004
+     - 0.144 to 0.192 (mean 0.154)
+   * - ``tx_b``
+     - notch, vertical (east side of the link layer)
+     - M4
+     - ``tx_b_data[0]`` to ``[135]``, ``tx_b_clk``, ``tx_b_data[136]`` to ``[271]``, south to north
+     - y = 112.764 to 154.524
+     - y = 133.644
+     - 0.144 to 0.192 (mean 0.154)
+
+.. pin table end
+
+The link layer must keep the following rules. They follow from the credit rules and our sizes,
+and its owner should confirm them.
+
+* Receive data is valid at our pins from 130 ps before to 130 ps after the lane's forwarded
+  rising edge.
 * The side channel on lane A (``rx_a`` bits 11 to 13, the link layer's credit, ready and active
   levels) is reset by our core reset only, never by ``rx_a_rst_n``. A lane reset therefore keeps
   our transmit credits.
 * The forwarded receive clocks (``rx_a_clk``, ``rx_b_clk``) keep running through a lane reset, so
-  the side channel keeps its clock. Our forwarded transmit clocks (``tx_a_clk``, ``tx_b_clk``) run
-  at all times, in our core reset and table init too, and our sideband is driven low meanwhile, so
-  the link layer sees our ready and active levels fall.
+  the side channel and the lane's reset synchronizer keep their clock.
 * The link layer starts both lane sequences at 0 each time our receive ready rises.
 * Lane B may lead or trail lane A by up to three cycles at our pins.
-* The pin order on both notch edges is the committed pin table ``flow/pin_order.csv``, which the
-  floorplan reads. Lane A takes the west half of the horizontal edge and the north half of the
-  vertical edge, with each forwarded clock pin at its lane's centre.
-
-Our side also relies on the following. These follow from the credit rules and our sizes, and the
-link layer owner should confirm them.
-
-* Receive data is valid at our pins from 130 ps before to 130 ps after the lane's forwarded rising
-  edge. Our transmit data switches within 60 ps of the forwarded rising edge at our pins, and the
-  link layer captures it on the falling edge.
 * Once our receive ready falls at its pins, the link layer starts no new flit after 23 cycles.
   Our 32-cycle recovery covers that plus our own 9 cycles.
 * A ready or active level that the link layer lowers stays low for at least one credit round trip
@@ -43,6 +111,168 @@ link layer owner should confirm them.
   that reach us before that rise are ignored. Our active level stays low for the whole 256-cycle
   table init after a core reset, which is longer than any flit we started before the reset takes
   to arrive.
+
+Our forwarded transmit clocks (``tx_a_clk``, ``tx_b_clk``) run at all times, in our core reset
+and table init too, and our sideband is driven low meanwhile, so the link layer sees our ready and
+active levels fall.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Source
+     - Period
+     - Mean register arrival, SS / TT / FF (ps)
+     - Latest sink, SS / TT / FF (ps)
+   * - core
+     - ``core_clk``
+     - switch PLL
+     - 888.9 ps
+     - 282.6 / 208.3 / 167.3 [95cbf25]
+     - 336.0 / 245.0 / 195.3 [95cbf25]
+   * - rx_a
+     - ``rx_a_clk``
+     - forwarded by the link layer with lane A
+     - 888.9 ps
+     - 164.7 / 120.2 / 96.1 [95cbf25]
+     - 187.1 / 136.5 / 109.1 [95cbf25]
+   * - rx_b
+     - ``rx_b_clk``
+     - forwarded by the link layer with lane B
+     - 888.9 ps
+     - 163.8 / 119.2 / 95.1 [95cbf25]
+     - 187.7 / 137.6 / 110.3 [95cbf25]
+   * - mgmt
+     - ``mgmt_clk``
+     - board management
+     - 10 ns
+     - 189.8 / 147.5 / 123.5 [95cbf25]
+     - not reported
+   * - tx_a, tx_b
+     - ``tx_a_clk``, ``tx_b_clk`` (outputs)
+     - core, through one clock gate and port buffer per lane
+     - 888.9 ps
+     - see below
+     - see below
+
+The mean arrivals are those of the sign-off run, midway between early and late arrival. The
+latest sinks come from the clock report (core) and the lane report (receive lanes, every sink of
+the forwarded clock), timed without derates. The receive capture flops alone see 84.0 / 60.4 /
+47.8 ps on lane A and 86.9 / 62.3 / 49.0 ps on lane B [95cbf25].
+
+* ``core_clk`` enters on the south edge between the forward buffer row and the tables. The
+  crossbar budgets count from the mean arrival at our port registers, so the top must deliver
+  ``core_clk`` to our pin such that our port registers and the crossbar's see the same mean
+  arrival.
+* ``rx_a_clk`` and ``rx_b_clk`` come straight from the link layer across the notch edge. Their
+  phase to ``core_clk`` is unknown, and every path from them into core passes our synchronizers.
+* ``mgmt_clk`` is asynchronous to all others.
+
+The forwarded transmit clock is ``core_clk`` through the lane's always-enabled clock gate and port
+buffer. The launch flops of the lane hang on the same branch of the core tree, so data and clock
+leave together. The forwarded rising edge reaches ``tx_a_clk`` 355.8 to 375.4 ps after the core
+edge at ``core_clk`` at SS, 259.3 to 272.3 at TT and 205.6 to 215.0 at FF, and ``tx_b_clk`` 351.9
+to 371.7, 256.6 to 269.7 and 203.6 to 213.0 ps [95cbf25]. Every data pin switches within 60 ps of
+that edge at our pins (measured -39.0 to +21.3 ps at SS on ``tx_a`` and -35.7 to +14.7 ps on
+``tx_b`` [95cbf25]). The link layer captures on the falling edge, so it keeps T / 2 - 60 = 384 ps
+of setup and of hold at our pins. The Lane report document gives every lane and corner.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-flop synchronizer in each
+domain that it reaches, so its domain clock must run for two edges after the release. No order
+between the resets is needed, and each may come alone at any time. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Sequence
+   * - ``core_rst_n``
+     - core, rx_a, rx_b
+     - While it is low, every core register, both flit buffers and every credit count are cleared
+       and both receive FIFOs hold their write sides. After the release the table init writes 0
+       to all 256 entries in 256 core cycles. Until it ends our ready and active levels stay low,
+       no chunk or credit is sent, and register requests wait. The forwarded transmit clocks run
+       throughout.
+   * - ``rx_a_rst_n``, ``rx_b_rst_n``
+     - the lane's own, core
+     - The lane's capture flops and FIFO write side are held. Our receive ready falls within four
+       core cycles of the assertion and rises once the reset has ended and both lane FIFOs have
+       stayed empty for 32 core cycles. The forwarded receive clock must keep running.
+   * - ``mgmt_rst_n``
+     - mgmt
+     - The register port's mgmt side is cleared and ``reg_ack`` falls. An access that core has
+       taken completes in core with its acknowledge lost.
+
+At power-up the top holds all four resets low while the clocks start and may then release them in
+any order. The block is ready for traffic when the core table init has ended (our ready and
+active levels rise) and neither lane is in reset. With ``test_mode`` high every synchronizer
+passes its reset port straight through, so scan controls the resets.
+
+Port budgets
+------------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF in our
+constraints. Budgets are those of the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Inputs
+     - Outputs
+     - Counted from
+   * - Receive lanes
+     - ``rx_a_data``, ``rx_b_data``
+     - rx_a, rx_b
+     - valid 130 ps before to 130 ps after the capturing edge (input delay -max 758.9 ps,
+       -min 130 ps)
+     -
+     - the forwarded clock at its pin
+   * - Transmit lanes
+     - ``tx_a_data``, ``tx_b_data``
+     - tx_a, tx_b
+     -
+     - within 60 ps of the forwarded rising edge (output delay -max -60 ps, -min 60 ps, both on
+       the launching edge)
+     - the forwarded clock at its pin
+   * - Crossbar
+     - ``xbo_*``, ``xbi_*``
+     - core
+     - 400 ps, hold from 0
+     - 445 ps, hold from 0
+     - the mean clock arrival at our port registers
+   * - Register port
+     - ``reg_*``
+     - mgmt
+     - 4 ns, hold from 0
+     - 4 ns, hold from 0
+     - the mean clock arrival at the mgmt registers
+   * - Scan ports
+     - ``scan_in``, ``scan_out``
+     - the clock of the chain's domain
+     - 400 ps
+     - 445 ps
+     - the mean clock arrival of that domain
+   * - Resets
+     - ``*_rst_n``
+     - none
+     - at most 888.9 ps to every register reached, no hold check
+     -
+     - the port
+
+In the shift mode every clock runs at 10 ns from its own port, and every data port has 3 ns in
+and out against its domain's mean arrival.
 
 Crossbar
 --------
@@ -57,58 +287,164 @@ Crossbar
   crossbar's ``xbi_side`` bit 12 rises, we issue ours. The crossbar drives that bit from the same
   register stage as its chunks.
 * The crossbar keeps the partner timing rules of the interface document (section Flow control)
-  as the link layer does. They cover how long its ready and active levels stay low, how late it
-  may start a flit after our ``xbi_ready`` falls, and the order of a credit and its ready rise.
+  as the link layer does.
 * The chunks of one flit come in order but not necessarily in consecutive cycles.
-* Every crossbar port is registered at our east edge. The budgets (400 ps in, 445 ps out) count
-  from the mean clock arrival at our port registers, which sit within 30 ps of that mean.
+* Every crossbar port is registered at our east edge, and the port registers sit within 30 ps of
+  their mean clock arrival (7.3 ps at SS, clock report of commit f5c288a on the layout of
+  95cbf25).
 
-Hand-off views
---------------
+Scan and test mode
+------------------
 
-The Makefile builds every view from the final routed database.
+The block has 32 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain, so
+no lockup latch is needed. They hold 22,023 scan flops [95cbf25].
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Domain
+     - Chains
+     - Length
+   * - core
+     - 1, 8, 10, 11, 13 to 19, 21 to 31
+     - 728 or 729
+   * - rx_a
+     - 0, 2 to 5
+     - 593 or 594
+   * - rx_b
+     - 6, 7, 9, 12
+     - 738 or 739
+   * - mgmt
+     - 20
+     - 85
+
+The ASAP7 scan flop has an inverted output only, so a chain with an odd number of inversions
+returns its data inverted. Chains 0, 2, 3, 4, 7, 9, 12, 20 and 31 invert [95cbf25]. The pattern
+generator must read the netlist for this, since the order and the inversions change with each
+layout.
+
+For shift, ``test_mode`` and ``scan_en`` are held at 1 and every clock is pulsed from its own port
+at 10 ns. ``scan_en`` high also opens every clock gate, and ``test_mode`` high takes the reset
+synchronizers out of the path. In functional mode both are 0. A shift simulation of every chain
+passed on the routed netlist (803 cycles) [95cbf25].
+
+Power
+-----
+
+The block takes VDD and VSS on M9 only: 14 straps for each rail, 1.6 um wide, at a pitch of
+21.6 um for each rail with the VDD strap 3.2 um east of its VSS strap. They run the height of
+each part of the L, from 1.07 um above the south edge to 1 um below the notch or the north edge.
+Below them the block has its own M8 straps (5.4 um), M5 to M7 straps (5.4 um), M2 followpins and
+M1 rails. Signals stay on M1 to M7. The top's grid must meet our M9 straps. It may route M9 between
+them, but nothing below M9 over the L.
+
+The drop limit of 3% per rail holds from the chip's supply to our cells, and because the drops of
+the levels add, it is shared between them. Our static drop, with the supply applied along our
+M9 straps and the macros at the powers of the specification (64 mW in all), is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - VDD
+   * - Chip limit
+     - 3% (21.0 mV of 0.70 V)
+   * - Block, from our M9 straps
+     - 3.14% (22.0 mV) at ``u_reverse_buffer.u_descriptors.u_macro`` [95cbf25]
+   * - Left for the levels above
+     - none (-0.14%) [95cbf25]
+
+The block alone is over the limit in the run of 95cbf25, so as it stands nothing is left for the
+top's grid and the package. The flow of commit c15a178 places the M7 straps at 5.4 um to lower our
+drop. The final run gives the figure that the top's share follows from (3% less ours).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final routed database into
+``build/lilac_frm/handoff`` and then checks the timing models. The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
      - Content
-   * - GDS
+   * - ``lilac_frm.gds``
      - the merged layout of the block with its macros
-   * - LEF
-     - an abstract with the L outline, pins on M4 and M5, obstructions on M1 to M7 and the supply
-       pins on M9
-   * - Liberty
-     - one timing model per corner (SS 0.63 V 100 C, FF), from the block's own timing
-   * - netlist
-     - the routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - the constraints of both modes, func and shift
+   * - ``lilac_frm.lef``
+     - the abstract: the L's bounding box, signal pins on M5 along the horizontal edges (receive
+       lanes, south edge) and on M4 along the vertical ones (transmit lanes, crossbar), supply pins
+       on M9, obstructions over the L from the wells to M8
+   * - ``lilac_frm_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - a timing model per corner (SS 0.63 V 100 C, TT, FF), of the functional mode
+   * - ``lilac_frm.v``
+     - the routed netlist with its scan chains stitched
+   * - ``lilac_frm_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the parasitics for each corner. The kit has one set of extraction rules, so the three are
+       the same extraction.
+   * - ``lilac_frm_func.sdc``, ``lilac_frm_shift.sdc``
+     - the constraints of both modes as the timer holds them after the tree, standalone, with a
+       reason above every exception
 
-The shift mode runs every clock at 10 ns from its own port, with ``scan_en`` and ``test_mode`` at 1,
-and has 32 chains on ``scan_in`` and ``scan_out``.
+Each timing model is written in a session with its corner alone loaded, because with several
+corners the fast model takes the slow corner's clock-to-output and hides hold at the top. The
+models are written from the functional constraints without ``set_driving_cell``, which would
+otherwise be counted into every arc. The port delays of the crossbar, register and scan ports
+name a register inside the block (``-reference_pin``), so the SDC files are read with the
+netlist, not with a timing model.
 
-Power and IR drop
------------------
+The setup and hold arcs of the models carry our 5% derates inside. Their delay arcs
+(clock-to-output and the forwarded clocks) do not, and take the top's derates like any cell.
 
-The block takes its supplies on M9 straps at a 21.6 um pitch and uses M5 to M9 for its own grid,
-so the top's grid must meet our M9 pins. Signals stay on M1 to M7. Our static IR drop stays under
-3% per rail, counted from our M9 pins, with the macros at 6 mW per 64x256, 2.5 mW per 256x32 and
-3 mW per register file (64 mW in all). The drop of the top's grid between its supply and our pins
-adds to ours, so chip integration must hold its own share of the chip's budget on top of our 3%.
+Model check
+~~~~~~~~~~~
 
-Clocking at the top
--------------------
+``make handoff-check`` times each model under a plain top and the routed netlist with its
+extraction at the same corner, with every port at zero delay against its clock and the same
+derates on both, and compares the worst setup and hold slack at every port. A model that shows
+more slack than the netlist by over 2 ps fails the check, and one with less is listed. On the
+views of 95cbf25 all three models passed. Of 4,568 setup and hold arcs at each corner, all but
+those of the transmit data pins agree within 1 ps, and the transmit pins differ as follows.
 
-* ``core_clk`` comes from the switch PLL. Our own tree has an insertion under 350 ps and a skew
-  of 80 ps. The top delivers ``core_clk`` to our pin so that our port registers and the crossbar's
-  see the same mean arrival, since the crossbar budgets assume it.
-* ``rx_a_clk`` and ``rx_b_clk`` come straight from the link layer across the notch edge. Their
-  phase to ``core_clk`` is unknown and every path from them crosses through our synchronizers.
-* ``tx_a_clk`` and ``tx_b_clk`` are our outputs, ``core_clk`` forwarded through one clock gate per
-  lane.
-* ``mgmt_clk`` (100 MHz) comes from the board management and is asynchronous to all others.
-* The four resets are asserted asynchronously and released through our own synchronizers. No
-  order between them is needed, and each may come alone at any time.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Ports
+     - Model less netlist, setup and hold
+   * - SS
+     - ``tx_a_data``, ``tx_b_data`` (540)
+     - -26.0 to -25.8 ps [95cbf25]
+   * - TT
+     - ``tx_a_data``, ``tx_b_data`` (540)
+     - -20.0 to -19.6 ps [95cbf25]
+   * - FF
+     - ``tx_a_data``, ``tx_b_data`` (540)
+     - -16.3 to -16.0 ps [95cbf25]
+
+The model is pessimistic there because its clock-to-output arc and its forwarded-clock arc each
+carry the derates over the whole shared part of the core tree, which the netlist's timing takes
+back as common path. The unread inputs and the tied transmit pins have no arc on either side.
+The check was seen to fail on a model written without the extraction, which showed up to 434 ps
+more setup slack than the netlist.
+
+Open items
+----------
+
+* The design is not signed off. Every figure marked [95cbf25] will be replaced by that of the
+  final run.
+* The receive clock trees reach 187 ps of insertion at SS against 150 ps, and sign-off's port
+  skew fails for the receive capture flops. At SS 230 receive inputs lead their capture clock by
+  up to 3.6 ps outside the 0 to 40 ps window (Lane report). A receive tree with every sink near
+  the capture branch's insertion is the next work.
+* Our static drop is 3.14%, over the 3% that the whole chip has, so nothing is left for the
+  levels above until the final run shows a lower figure.
+* The clock slew at TT (70.4 ps at 19 pins against 60 ps) and the scan-enable slew (342 ps
+  against 320 ps) fail sign-off in the run of 95cbf25. The flow has fixes for both, which no whole
+  run has judged yet.
+* A top that times the transmit lanes through the timing model sees the window 26 ps tighter at SS
+  (20 at TT, 16 at FF) than the netlist does, because the model cannot share the clock path of the
+  launch flops and the forwarded clock. The transmit window should be judged on the netlist with
+  its SPEF, or taken from the lane report.
+* The timing models cover the functional mode only. Shift timing at the top needs the netlist.
+* The link-layer rules above await the confirmation of the link layer's owner.
