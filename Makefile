@@ -110,6 +110,10 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS TT FF
 platform_corner = $(patsubst $(1):%,%,$(filter $(1):%,SS:slow TT:typical FF:fast))
 
+# A document made from an earlier run must name that run's commit, not ours.
+check_commit = if [ "$(HANDOFF_BUILD)" != "$(BUILD)" ] && [ "$(origin HANDOFF_COMMIT)" = file ]; then \
+  echo "HANDOFF_COMMIT must name the commit that built $(HANDOFF_BUILD)"; exit 1; fi
+
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
   $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc \
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
@@ -191,6 +195,7 @@ $(LANE_FIGURES)/%.txt: $(HANDOFF_BUILD)/final.def $(HANDOFF_BUILD)/final.spef sc
 	  || { tail -n 20 $(LOGS)/lane_figures_$*.log; exit 1; }
 
 lane-doc: $(HANDOFF_CORNERS:%=$(LANE_FIGURES)/%.txt) scripts/lane_doc.py
+	@$(check_commit)
 	python3 scripts/lane_doc.py --commit $(HANDOFF_COMMIT) --output $(LANE_DOC) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(LANE_FIGURES)/$(corner).txt:$(LANE_FIGURES)/$(corner).rpt)
 
@@ -198,9 +203,11 @@ lane-doc: $(HANDOFF_CORNERS:%=$(LANE_FIGURES)/%.txt) scripts/lane_doc.py
 # The link-layer pin table in doc/integration.rst is written from the pin
 # order and checked against the pins of the routed layout.
 pin-table:
+	@$(check_commit)
 	python3 scripts/pin_table.py --pins flow/pin_order.csv --def $(HANDOFF_BUILD)/final.def --commit $(HANDOFF_COMMIT) --write
 
 check-pin-table:
+	@$(check_commit)
 	python3 scripts/pin_table.py --pins flow/pin_order.csv --def $(HANDOFF_BUILD)/final.def --commit $(HANDOFF_COMMIT)
 
 # CI
