@@ -41,9 +41,11 @@ puts "clock gates sized up: $gates"
 # A leaf cluster spans at most 25 um. Without a limit, one leaf in the
 # forward buffer drove 33 flops over 143 um of routed wire (a 45 um span),
 # and its clock slew came to 70.4 ps at TT against 60 (second full pass).
+# BUFx4 is left out: one at the third level drove 25 fF in 73 ps (SS) and
+# put the registers below it 50 ps after the core's mean arrival.
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_max_diameter 25 \
   -max_skew 50
@@ -174,8 +176,22 @@ foreach pass {1 2} {
     dict set macro_buffers $inst [list $buffer $pin $x $y $target [expr {$arrival - $driver_arrival}]]
   }
 }
+# The buffer's size then trims the arrival at the SRAM pin. The source alone
+# left a forward bank 35 ps before the registers' mean (SS).
+set macro_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 dict for {inst entry} $macro_buffers {
-  set_dont_touch [get_cells [[lindex $entry 0] getName]]
+  lassign $entry buffer pin x y target delay
+  set best ""
+  foreach master $macro_buffer_sizes {
+    replace_cell [get_cells [$buffer getName]] $master
+    set gap [expr {abs([pin_arrival $inst [[$pin getMTerm] getName]] - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  replace_cell [get_cells [$buffer getName]] $best
+  set_dont_touch [get_cells [$buffer getName]]
 }
 detailed_placement
 
@@ -263,6 +279,14 @@ proc join_net {iterm net} {
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+proc leave_net {iterm} {
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
   $net setDoNotTouch $kept
 }
 
@@ -378,6 +402,7 @@ foreach lane {rx_a rx_b} {
   # Leaves: gate copies over each entry's flops, and buffers over the ungated
   # registers. Each entry gate stays in use for its first group.
   set leaves {}
+  set lane_gates {}
   set copy_number 0
   set leaf_number 0
   dict for {gate registers} $gates {
@@ -396,6 +421,7 @@ foreach lane {rx_a rx_b} {
         }
         incr copy_number
       }
+      lappend lane_gates $copy
       set net [clock_net ${lane}_leaf_clock_$leaf_number]
       [$copy findITerm GCLK] connect $net
       foreach inst $group {
@@ -405,6 +431,32 @@ foreach lane {rx_a rx_b} {
       incr leaf_number
     }
   }
+  # The gates' test enable comes from the scan-enable tree, whose nets are
+  # kept from repairs. Some 26 gate copies on one of its nets broke the 320 ps
+  # slew limit at SS, so the gates of each tree net take the enable through
+  # buffers of their own, one for about 16 gates.
+  set enable_nets [dict create]
+  foreach gate $lane_gates {
+    dict lappend enable_nets [[$gate findITerm SE] getNet] $gate
+  }
+  set enable_number 0
+  dict for {net gates_on_net} $enable_nets {
+    foreach gate $gates_on_net {
+      leave_net [$gate findITerm SE]
+    }
+    foreach group [even_groups $gates_on_net 16] {
+      lassign [centroid $group] x y
+      set buffer [place_cell BUFx4_ASAP7_75t_L ${lane}_gate_enable_$enable_number $x $y]
+      set enable_net [odb::dbNet_create $block ${lane}_gate_enable_net_$enable_number]
+      join_net [$buffer findITerm A] $net
+      [$buffer findITerm Y] connect $enable_net
+      foreach gate $group {
+        [$gate findITerm SE] connect $enable_net
+      }
+      incr enable_number
+    }
+  }
+
   set capture_insts [lmap entry $captured {lindex $entry 0}]
   set other [lmap inst $plain {expr {$inst in $capture_insts ? [continue] : $inst}}]
   set capture_leaves {}
@@ -564,8 +616,11 @@ foreach vt {SL L} {
     lappend delay_cells ${master}_ASAP7_75t_$vt
   }
 }
+# The window aimed at is 0 to 36 ps: on the routed layout the lane report
+# read the most lead 2 to 4 ps above these estimates, and the least lead
+# 5 ps or more above 0.
 set lead_least 0.0
-set lead_most 40.0
+set lead_most 36.0
 estimate_parasitics -placement
 
 # Early and late arrival at a pin, over the rising edge or both edges.
@@ -659,7 +714,7 @@ dict for {lane captured} $capture_lanes {
   foreach entry $captured {
     lassign $entry inst port
     set chain {}
-    for {set step 0} {$step < 6 && [most_lead $inst $port] > $lead_most - 4.0} {incr step} {
+    for {set step 0} {$step < 6 && [most_lead $inst $port] > $lead_most} {incr step} {
       set name "[string map {[ _ ] {}} $port]_delay_$step"
       set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets -of_objects [get_ports $port]] \
                   -buffer_name $name -net_name $name]

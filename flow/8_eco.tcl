@@ -35,8 +35,13 @@ record $report before
 # each round routing again only the nets that it touched. A hold margin just
 # under 0 keeps the repair from padding the endpoints that meet hold
 # narrowly, which put 1,909 buffers into a layout whose worst hold slack was
-# already 3.5 ps. A last route puts back the patches that extraction drops.
+# already 3.5 ps. Hold is kept 3 ps clear instead by repairing against 3 ps
+# more hold uncertainty than the constraints' 8 ps, which are read again
+# afterwards. A last route puts back the patches that extraction drops.
+set hold_reserve 3.0
+set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 repair_on_extraction $platform_dir/rcx_patterns.rules -0.01 3
+read_checked_sdc $::env(SDC_FILE)
 detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
