@@ -130,9 +130,9 @@ proc cell_kind {inst} {
     return [expr {[string match BUF* $master_name] ? "port buffers" : ""}]
   }
   if {[regexp {^rx_[ab]_data_[0-9]+_delay_[0-9]+$} $name]} {
-    return [expr {[string match HB* $master_name] ? "receive delay cells" : ""}]
+    return [expr {[regexp {^(HB|BUF)} $master_name] ? "receive delay cells" : ""}]
   }
-  if {[regexp {^scan_(en|out)_buffer_} $name]} {
+  if {[regexp {^scan_(en|out)_buffer_} $name] || [regexp {^rx_[ab]_gate_enable_[0-9]+$} $name]} {
     return [expr {[string match BUF* $master_name] ? "scan buffers" : ""}]
   }
   if {[regexp {^_[0-9]+_$} $name] || [regexp {^remap[0-9]+$} $name] || [string first . $name] >= 0} {
