@@ -9,3 +9,6 @@ fifo_bands,global route (stopped),flow,-0.176,-7.808,,,,,74156
 scan_enable_root,routed,flow,0.00849,0.0,0.00934,,,28743.9,82527
 m7_pitch,routed,flow,0.00582,0.0,0.00922,842,,28934.1,85840
 leaf_span,routed,sign-off (slack and electrical only),0.005802,0.0,0.008313,,,29096.1,87468
+receive_trees_e5,routed,flow,0.00612,0.0,0.00445,1087,,28864.4,82207
+descriptor_row_f1,routed,flow,0.01057,0.0,0.00899,423,,28896.8,83187
+hold_padding_f2,routed,flow,0.01029,0.0,0.00295,533,,28712.2,80111
