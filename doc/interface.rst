@@ -320,6 +320,10 @@ Bits 11 to 13 of lane A are valid in every cycle, with or without a chunk.
 They are 0 on lane B. Sideband bits other than 11 to 13 are ignored in a cycle
 whose valid bit is 0.
 
+From the second core edge after ``core_rst_n`` is asserted until our first
+chunk after its release, every bit of ``tx_a_data`` and ``tx_b_data`` is 0,
+except bits 11 to 13 of the lane A sideband.
+
 Both halves of one chunk carry the same chunk number and start of flit, and
 the same lane sequence. The link layer starts both lane sequences at 0 when
 our receive ready rises. Our transmit lane sequences start at 0 after a core
