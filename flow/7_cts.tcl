@@ -610,103 +610,12 @@ detailed_placement
 # 36 ps, each of the size that leaves the widest margin to the window at both
 # corners. The sizes are chosen again once the cells are legalized, since a
 # chain can move 10 um from its pin.
-set delay_cells {}
-foreach vt {SL L} {
-  foreach master {BUFx2 HB1xp67 HB2xp67} {
-    lappend delay_cells ${master}_ASAP7_75t_$vt
-  }
-}
 # The window aimed at is 0 to 36 ps: on the routed layout the lane report
 # read the most lead 2 to 4 ps above these estimates, and the least lead
 # 5 ps or more above 0.
 set lead_least 0.0
 set lead_most 36.0
 estimate_parasitics -placement
-
-# Early and late arrival at a pin, over the rising edge or both edges.
-proc arrival_window {pin corner edges} {
-  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
-  set early {}
-  set late {}
-  foreach line [split $text "\n"] {
-    if {[regexp {\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $line -> rise_early rise_late fall_early fall_late]} {
-      set pairs [list $rise_early $rise_late]
-      if {$edges eq "both"} {
-        lappend pairs $fall_early $fall_late
-      }
-      foreach {value_early value_late} $pairs {
-        if {[string is double -strict $value_early] && [string is double -strict $value_late]} {
-          lappend early $value_early
-          lappend late $value_late
-        }
-      }
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-}
-
-# The lead window at each corner, as {least most} pairs. Where a gate joins
-# the port's path to a register's (the valid bit's reset, for example), the
-# arrival at D is read from the port's own paths.
-proc port_path_window {port pin corner} {
-  set arrivals {}
-  foreach kind {min max} {
-    set path [find_timing_paths -from [get_ports $port] -to $pin -path_delay $kind -corner $corner]
-    lappend arrivals [get_property $path arrival]
-  }
-  return $arrivals
-}
-
-proc lead_windows {inst port} {
-  global corners
-  set name [$inst getName]
-  set source [driver_inst [[$inst findITerm D] getNet]]
-  set chained [expr {$source eq "" || [regexp {^(BUF|HB)} [[$source getMaster] getName]]}]
-  set windows {}
-  foreach corner $corners {
-    lassign [arrival_window [get_pins $name/CLK] $corner rise] clock_early clock_late
-    if {$chained} {
-      lassign [arrival_window [get_pins $name/D] $corner both] data_early data_late
-    } else {
-      lassign [port_path_window $port [get_pins $name/D] $corner] data_early data_late
-    }
-    lassign [arrival_window [get_ports $port] $corner both] port_early port_late
-    lappend windows [list [expr {$clock_early - ($data_late - $port_late)}] [expr {$clock_late - ($data_early - $port_early)}]]
-  }
-  return $windows
-}
-
-proc lead_margin {inst port} {
-  global lead_least lead_most
-  set margin ""
-  foreach window [lead_windows $inst $port] {
-    lassign $window least most
-    set corner_margin [expr {min($least - $lead_least, $lead_most - $most)}]
-    if {$margin eq "" || $corner_margin < $margin} {
-      set margin $corner_margin
-    }
-  }
-  return $margin
-}
-
-proc most_lead {inst port} {
-  return [tcl::mathfunc::max {*}[lmap window [lead_windows $inst $port] {lindex $window 1}]]
-}
-
-proc best_delay {cell inst port} {
-  global delay_cells
-  set best ""
-  foreach master $delay_cells {
-    replace_cell $cell $master
-    set margin [lead_margin $inst $port]
-    if {$best eq "" || $margin > $best_margin} {
-      set best $master
-      set best_margin $margin
-    }
-  }
-  replace_cell $cell $best
-  return $best_margin
-}
 
 set delay_count 0
 set delay_chains {}

@@ -5,6 +5,7 @@ set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
 load_stage $results/8_route.odb
 check_endpoints
+set block [ord::get_db_block]
 
 proc limit_violations {} {
   tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -42,6 +43,83 @@ set hold_reserve 3.0
 set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 repair_on_extraction $platform_dir/rcx_patterns.rules -0.01 3
 read_checked_sdc $::env(SDC_FILE)
+
+# RECEIVE LEADS
+# The tree stage chose each receive delay chain on estimated wires, and the
+# routed lane B read its most lead up to 3 ps over 40 at SS. Every chain whose
+# window comes within 3 ps of either edge on this extraction is chosen again
+# for the widest margin, and the nets of the cells that change are routed
+# anew.
+set lead_least 0.0
+set lead_most 40.0
+set lead_guard 3.0
+extract_layout $platform_dir/rcx_patterns.rules -for_timing -exact
+set before_margins {}
+set after_margins {}
+global_route -start_incremental
+set changed {}
+set rechosen 0
+foreach lane {rx_a rx_b} {
+  foreach entry [capture_flops ${lane}_data] {
+    lassign $entry inst port
+    set margin [lead_margin $inst $port]
+    lappend before_margins $margin
+    if {$margin >= $lead_guard} {
+      lappend after_margins $margin
+      continue
+    }
+    set chain {}
+    set net [[$block findBTerm $port] getNet]
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match *_delay_* [$cell getName]]} {
+          lappend chain $cell
+          set next [[$cell findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+    foreach cell $chain {
+      set before [[$cell getMaster] getName]
+      unset_dont_touch [get_cells [$cell getName]]
+      set margin [best_delay [get_cells [$cell getName]] $inst $port]
+      set_dont_touch [get_cells [$cell getName]]
+      if {[[$cell getMaster] getName] ne $before} {
+        lappend changed $cell
+      }
+    }
+    lappend after_margins $margin
+    incr rechosen
+  }
+}
+# Only the cells that changed size may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach cell $changed {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+puts "receive chains chosen again: $rechosen, cells changed: [llength $changed]"
+puts $report "lead_chains_rechosen $rechosen"
+puts $report "lead_cells_changed [llength $changed]"
+puts $report [format "lead_margin_least before %.1f after %.1f" [lindex [spread $before_margins] 0] [lindex [spread $after_margins] 0]]
+
 detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
