@@ -876,11 +876,25 @@ Clock trees
        within 30 ps of the mean arrival.
    * - rx_a, rx_b
      - each forwarded clock pin
-     - a small local tree, insertion under 150 ps, capture skew under 25 ps
+     - a hand-built tree of one depth for every register, insertion under 150 ps, capture skew
+       under 25 ps, capture flops within the port skew limit of the lane's mean arrival
    * - transmit branches
      - core, one branch per lane
      - launch flops and the forwarded clock's gate on one branch, balanced by hand at every
        corner, so every pin switches within 60 ps of its forwarded edge
+
+Each receive lane's tree is built by hand in the tree stage. Each FIFO entry has one clock gate in
+the RTL, and its 266 flops lie spread along the lane (up to 160 um on lane B), so the gate gets
+copies, each clocking ten or fewer of those flops, with the gate's own enable and test enable.
+The clock pin drives two roots beside it, each root about five branches, each branch about four
+taps and each tap about eight gate copies and leaf buffers. The capture flops' leaves hang on the
+branches, so that they are clocked about 20 ps before the rest of the lane, inside the sign-off
+port skew limit of 44.4 ps. The lane trees use SLVT cells.
+
+* At SS each stage (pin, root, branch, tap, gate) takes 25 to 35 ps, which puts the lane's
+  mean arrival near 130 ps and the latest register near 140 ps, against 150.
+* A gate copy drives at most ten flops, since an ICGx5 takes about 40 ps to drive 16, and a
+  tap drives about eight loads.
 
 The crossbar budgets (400 ps in, 445 ps out) and the register port budgets (4 ns each way) count
 from the mean clock arrival at the port registers, so the core insertion cancels out of them. The
@@ -908,6 +922,16 @@ about 45 ps at SS, so that case fails (the design review found -11 ps).
 
 Each data input is therefore matched to its own capture flop's clock, arriving 0 to 40 ps ahead
 of it (m from 0 to 40, aim 20). The capture skew then no longer enters either slack.
+
+We count m with the sign-off timing's early and late arrivals, over both data edges: the least
+m is the early clock less the late data, and the most m the late clock less the early data. At
+SS the early and late arrivals of a capture clock at 110 ps differ by about 20 ps, and those of
+a 95 ps data path by about 10 ps plus the difference between its rising and falling delays. The
+window of each input is therefore about 30 ps wide at SS, and it fits inside 0 to 40 ps only if
+the delay cells rise and fall alike. The delay chains use BUFx2, HB1xp67 and HB2xp67, whose edges
+differ by 3 ps or less (an HB4xp67's by 18 ps). The tree stage chooses each chain on estimated
+wires, and the ECO stage chooses again, on the routed design's own extraction, every chain that
+comes within 3 ps of either edge.
 
 * Setup, worst at m = 0: 103 ps less the setup time and OCV.
 * Hold, worst at m = 40: 82 ps less the hold time and OCV.
