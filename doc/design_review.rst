@@ -198,4 +198,5 @@ model's counterexamples, which the ``counterexamples`` run replays.
        W - 8 + r + c >= 4, which W = 8 still misses for r = 1 and c = 2.
      - Open. W = 8 gives 4.000 on the workload. Only W = 10 and larger meet the rule for every
        mix, at about 2,000 cells a slot (specification, section Throughput).
-     - ``workload`` (``fwd_cycles_per_flit``)
+     - ``workload`` (``fwd_cycles_per_flit``); the last phase of ``directed`` repeats the mix
+       and reads 6.000 cycles per PBR flit (``fwd_cycles_per_flit_short_chunks``)
