@@ -101,18 +101,30 @@ signoff: $(SYNTH_NETLIST) $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
 
 # CI
 # The function checks run beside the layout flow, and every step runs even when
-# another has failed, so one landing shows all that it broke.
+# another has failed, so one landing shows all that it broke. Make starts the
+# function checks first, since they are the longest part.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+# CI CORES
+# Sign-off books each bench build at four cores until its last file is compiled,
+# though that file (the bench's main process) keeps one core busy for about
+# eleven minutes. Twelve lets the bench, coverage and mutant builds run together,
+# where at four the mutant build waited for the other two.
+CI_FUNCTION_CORES := 12
+CI_EARLY_CORES := 6 # the three corners of both modes at once
+
+# Each sign-off part prints its wall and user time.
+ci_timed = TIMEFORMAT='$@: %0R s wall, %0U s user'; time
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-equivalence
 ci:
-	$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-function ci-early ci-floorplan ci-equivalence
+	$(MAKE) --no-print-directory -k -j4 --output-sync=target ci-function ci-early ci-floorplan ci-equivalence
 
 ci-function:
-	signoff run $(CONFIG) -j 4 --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+	$(ci_timed) signoff run $(CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
 
 ci-early: $(PLACED_DEF)
-	signoff run $(CONFIG) -j 4 --early $(PLACED_DEF) --out build/ci/early
+	$(ci_timed) signoff run $(CONFIG) -j $(CI_EARLY_CORES) --early $(PLACED_DEF) --out build/ci/early
 
 ci-floorplan: check-floorplan
 
