@@ -9,9 +9,9 @@ register port, the resets, scan and ``core_clk`` are on the south edge. Every po
 is specified in the interface document (Lilac-FRM interface). These notes give what the chip
 around the block must provide and what it gets.
 
-A figure marked [95cbf25] comes from the routed layout of the second full pass (commit 95cbf25),
-its extraction and its sign-off run. The hand-off views of these notes were made from that same
-database. Every such figure will be replaced by that of the final run.
+Figures come from the routed layout of the closure pass (a clean build of commit 8a24ac0), its
+extraction and its sign-off run (run record Closure pass), unless they name another run. The
+hand-off views of these notes were made from that same database.
 
 Outline
 -------
@@ -132,26 +132,26 @@ Clocks
      - ``core_clk``
      - switch PLL
      - 888.9 ps
-     - 282.6 / 208.3 / 167.3 [95cbf25]
-     - 336.0 / 245.0 / 195.3 [95cbf25]
+     - 264.0 / 195.0 / 156.9
+     - 306.3 / 223.8 / 178.6
    * - rx_a
      - ``rx_a_clk``
      - forwarded by the link layer with lane A
      - 888.9 ps
-     - 164.7 / 120.2 / 96.1 [95cbf25]
-     - 187.1 / 136.5 / 109.1 [95cbf25]
+     - 128.0 / - / 83.0
+     - 127.6 / 99.0 / 84.4
    * - rx_b
      - ``rx_b_clk``
      - forwarded by the link layer with lane B
      - 888.9 ps
-     - 163.8 / 119.2 / 95.1 [95cbf25]
-     - 187.7 / 137.6 / 110.3 [95cbf25]
+     - 132.7 / - / 86.4
+     - 136.0 / 106.0 / 90.6
    * - mgmt
      - ``mgmt_clk``
      - board management
      - 10 ns
-     - 189.8 / 147.5 / 123.5 [95cbf25]
-     - not reported
+     - 161.2 / - / 104.6
+     - 162.4 / - / 105.5
    * - tx_a, tx_b
      - ``tx_a_clk``, ``tx_b_clk`` (outputs)
      - core, through one clock gate and port buffer per lane
@@ -159,10 +159,12 @@ Clocks
      - see below
      - see below
 
-The mean arrivals are those of the sign-off run, midway between early and late arrival. The
-latest sinks come from the clock report (core) and the lane report (receive lanes, every sink of
-the forwarded clock), timed without derates. The receive capture flops alone see 84.0 / 60.4 /
-47.8 ps on lane A and 86.9 / 62.3 / 49.0 ps on lane B [95cbf25].
+The core figures come from the clock report and the latest receive sinks from the lane report
+(every sink of the forwarded clock), timed without derates on the sign-off extraction. The
+receive and mgmt means, and the mgmt latest sink, come from the flow's own timing of the routed
+layout, which reports SS and FF only. The receive capture flops alone see 107.1 / 82.4 / 69.6 ps
+on lane A and 110.2 / 85.0 / 72.1 ps on lane B, about 20 ps before the rest of each lane, inside
+the port skew limit.
 
 * ``core_clk`` enters on the south edge between the forward buffer row and the tables. The
   crossbar budgets count from the mean arrival at our port registers, so the top must deliver
@@ -174,11 +176,10 @@ the forwarded clock), timed without derates. The receive capture flops alone see
 
 The forwarded transmit clock is ``core_clk`` through the lane's always-enabled clock gate and port
 buffer. The launch flops of the lane hang on the same branch of the core tree, so data and clock
-leave together. The forwarded rising edge reaches ``tx_a_clk`` 355.8 to 375.4 ps after the core
-edge at ``core_clk`` at SS, 259.3 to 272.3 at TT and 205.6 to 215.0 at FF, and ``tx_b_clk`` 351.9
-to 371.7, 256.6 to 269.7 and 203.6 to 213.0 ps [95cbf25]. Every data pin switches within 60 ps of
-that edge at our pins (measured -39.0 to +21.3 ps at SS on ``tx_a`` and -35.7 to +14.7 ps on
-``tx_b`` [95cbf25]). The link layer captures on the falling edge, so it keeps T / 2 - 60 = 384 ps
+leave together. The forwarded rising edge reaches ``tx_a_clk`` 332.2 to 350.8 ps after the core
+edge at ``core_clk`` at SS, 241.6 to 253.7 at TT and 191.0 to 199.9 at FF, and ``tx_b_clk`` 332.5
+to 351.2, 241.6 to 253.6 and 190.7 to 199.6 ps. Every data pin switches within 60 ps of that edge
+at our pins (measured -36.4 to +14.5 ps at SS on ``tx_a`` and -35.0 to +13.7 ps on ``tx_b``). The link layer captures on the falling edge, so it keeps T / 2 - 60 = 384 ps
 of setup and of hold at our pins. The Lane report document gives every lane and corner.
 
 Resets
@@ -290,14 +291,13 @@ Crossbar
   as the link layer does.
 * The chunks of one flit come in order but not necessarily in consecutive cycles.
 * Every crossbar port is registered at our east edge, and the port registers sit within 30 ps of
-  their mean clock arrival (7.3 ps at SS, clock report of commit f5c288a on the layout of
-  95cbf25).
+  their mean clock arrival (-9.0 to +22.5 ps at SS, clock report).
 
 Scan and test mode
 ------------------
 
 The block has 32 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain, so
-no lockup latch is needed. They hold 22,023 scan flops [95cbf25].
+no lockup latch is needed. They hold 22,023 scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -319,14 +319,14 @@ no lockup latch is needed. They hold 22,023 scan flops [95cbf25].
      - 85
 
 The ASAP7 scan flop has an inverted output only, so a chain with an odd number of inversions
-returns its data inverted. Chains 0, 2, 3, 4, 7, 9, 12, 20 and 31 invert [95cbf25]. The pattern
+returns its data inverted. Chains 0, 2, 3, 4, 7, 9, 13, 20 and 31 invert. The pattern
 generator must read the netlist for this, since the order and the inversions change with each
 layout.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1 and every clock is pulsed from its own port
 at 10 ns. ``scan_en`` high also opens every clock gate, and ``test_mode`` high takes the reset
 synchronizers out of the path. In functional mode both are 0. A shift simulation of every chain
-passed on the routed netlist (803 cycles) [95cbf25].
+passed on the routed netlist (803 cycles).
 
 Power
 -----
@@ -350,13 +350,14 @@ M9 straps and the macros at the powers of the specification (64 mW in all), is a
    * - Chip limit
      - 3% (21.0 mV of 0.70 V)
    * - Block, from our M9 straps
-     - 3.14% (22.0 mV) at ``u_reverse_buffer.u_descriptors.u_macro`` [95cbf25]
+     - 4.04% (28.3 mV) at ``u_forward_buffer.u_descriptors.u_macro`` (3.58% on VSS)
    * - Left for the levels above
-     - none (-0.14%) [95cbf25]
+     - none (-1.04%)
 
-The block alone is over the limit in the run of 95cbf25, so as it stands nothing is left for the
-top's grid and the package. The flow of commit c15a178 places the M7 straps at 5.4 um to lower our
-drop. The final run gives the figure that the top's share follows from (3% less ours).
+The block alone is over the limit, so as it stands nothing is left for the top's grid and the
+package. The worst point is the forward descriptor queue, a register file 8.36 um wide that the
+macro grid reaches with two M5 straps only (run record Closure pass). The top's share follows
+from 3% less our figure once that is mended.
 
 Hand-off views
 --------------
@@ -403,8 +404,9 @@ Model check
 extraction at the same corner, with every port at zero delay against its clock and the same
 derates on both, and compares the worst setup and hold slack at every port. A model that shows
 more slack than the netlist by over 2 ps fails the check, and one with less is listed. On the
-views of 95cbf25 all three models passed. Of 4,568 setup and hold arcs at each corner, all but
-those of the transmit data pins agree within 1 ps, and the transmit pins differ as follows.
+views of the closure pass all three models passed. Of 4,568 setup and hold arcs at each corner,
+all but those of the transmit data pins agree within 1 ps, and the transmit pins differ as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -414,13 +416,13 @@ those of the transmit data pins agree within 1 ps, and the transmit pins differ 
      - Model less netlist, setup and hold
    * - SS
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -26.0 to -25.8 ps [95cbf25]
+     - -22.4 to -22.0 ps
    * - TT
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -20.0 to -19.6 ps [95cbf25]
+     - -17.1 to -16.7 ps
    * - FF
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -16.3 to -16.0 ps [95cbf25]
+     - -14.0 to -13.6 ps
 
 The model is pessimistic there because its clock-to-output arc and its forwarded-clock arc each
 carry the derates over the whole shared part of the core tree, which the netlist's timing takes
@@ -431,19 +433,12 @@ more setup slack than the netlist.
 Open items
 ----------
 
-* The design is not signed off. Every figure marked [95cbf25] will be replaced by that of the
-  final run.
-* The receive clock trees reach 187 ps of insertion at SS against 150 ps, and sign-off's port
-  skew fails for the receive capture flops. At SS 230 receive inputs lead their capture clock by
-  up to 3.6 ps outside the 0 to 40 ps window (Lane report). A receive tree with every sink near
-  the capture branch's insertion is the next work.
-* Our static drop is 3.14%, over the 3% that the whole chip has, so nothing is left for the
-  levels above until the final run shows a lower figure.
-* The clock slew at TT (70.4 ps at 19 pins against 60 ps) and the scan-enable slew (342 ps
-  against 320 ps) fail sign-off in the run of 95cbf25. The flow has fixes for both, which no whole
-  run has judged yet.
-* A top that times the transmit lanes through the timing model sees the window 26 ps tighter at SS
-  (20 at TT, 16 at FF) than the netlist does, because the model cannot share the clock path of the
+* The design is not signed off. The whole sign-off run of the closure pass failed on the static
+  drop alone (4.04% on VDD and 3.58% on VSS at the forward descriptor queue, against 3%), so
+  nothing is left for the levels above until the macro grid over the two register files is
+  mended.
+* A top that times the transmit lanes through the timing model sees the window 22 ps tighter at SS
+  (17 at TT, 14 at FF) than the netlist does, because the model cannot share the clock path of the
   launch flops and the forwarded clock. The transmit window should be judged on the netlist with
   its SPEF, or taken from the lane report.
 * The timing models cover the functional mode only. Shift timing at the top needs the netlist.
