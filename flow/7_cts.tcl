@@ -798,6 +798,58 @@ foreach lane {tx_a tx_b} {
   if {$data_gate eq "" || [llength $side_flops] == 0} {
     error "cts: $lane has [llength $data_flops] gated and [llength $side_flops] plain launch flops"
   }
+
+  # Every data pin is driven by a launch flop and an inverter of fixed sizes,
+  # so that the spread at the pins comes from the wires alone. Left to the
+  # repairs, the inverters came out INVx1 in one layout and INVx3 in another,
+  # a few pins got a buffer behind the inverter, and the sizing before
+  # detailed routing took flops down to SDFHx1 (80 ps from clock to QN at SS,
+  # against 62). The lane's window at SS then shrank from 20 ps to 2.
+  set pin_drivers 0
+  set pin_flops {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "${lane}_data\\\[*" [$bterm getName]]} {
+      continue
+    }
+    set pin_net [$bterm getNet]
+    set pin_driver [driver_inst $pin_net]
+    while {$pin_driver ne "" && [string match BUF* [[$pin_driver getMaster] getName]]} {
+      set pin_inner [[$pin_driver findITerm A] getNet]
+      set pin_source [driver_inst $pin_inner]
+      if {$pin_source eq "" || [llength [$pin_inner getITerms]] != 2 || [llength [$pin_inner getBTerms]] != 0} {
+        break
+      }
+      set pin_output [$pin_source findITerm Y]
+      $pin_output disconnect
+      [$pin_driver findITerm A] disconnect
+      [$pin_driver findITerm Y] disconnect
+      odb::dbInst_destroy $pin_driver
+      odb::dbNet_destroy $pin_inner
+      $pin_output connect $pin_net
+      set pin_driver $pin_source
+    }
+    if {$pin_driver eq "" || ![string match INVx* [[$pin_driver getMaster] getName]]} {
+      set pin_origin $pin_driver
+      while {$pin_origin ne "" && [string match BUF* [[$pin_origin getMaster] getName]]} {
+        set pin_origin [driver_inst [[$pin_origin findITerm A] getNet]]
+      }
+      if {$pin_origin ne "" && [string match TIE* [[$pin_origin getMaster] getName]]} {
+        continue
+      }
+      error "cts: [$bterm getName] is not driven by an inverter"
+    }
+    replace_cell [get_cells [$pin_driver getName]] INVx3_ASAP7_75t_L
+    set_dont_touch [get_cells [$pin_driver getName]]
+    set_dont_touch [get_nets [$pin_net getName]]
+    set pin_flop [driver_inst [[$pin_driver findITerm A] getNet]]
+    if {$pin_flop eq "" || ![string match SDFH* [[$pin_flop getMaster] getName]]} {
+      error "cts: [$bterm getName] has no scan flop behind its inverter"
+    }
+    replace_cell [get_cells [$pin_flop getName]] SDFHx4_ASAP7_75t_L
+    lappend pin_flops $pin_flop
+    incr pin_drivers
+  }
+  puts "$lane data pins: $pin_drivers driven by an SDFHx4 and an INVx3 of their own"
   lassign [core_tree] tree_buffers latencies tree_leaves
 
   # Branch buffer, fed from the tree so that the launch flops keep the
@@ -939,7 +991,7 @@ foreach lane {tx_a tx_b} {
   }
   replace_cell [get_cells [$driver getName]] $best_driver
 
-  foreach cell [concat $cells $chain_cells] {
+  foreach cell [concat $cells $chain_cells $pin_flops] {
     set_dont_touch [get_cells [$cell getName]]
   }
   puts "$lane forwarded clock chain: $best and $best_driver, worst window slack [format %.1f $best_worst] ps"
