@@ -43,9 +43,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each. At the 5.4 um pitch above, one M5 strap of each net crossed such a
 # file, and its 18 supply stripes drew all their current through that one
 # strap and its five M6 crossings (4.04% drop at the forward queue, closure
-# pass). A pitch of 1.62 um puts five straps of each net over the file, each
+# pass). A pitch of 1.08 um puts six straps of each net over the file, each
 # landing on every stripe and on every M6 strap that crosses it, and leaves
-# three quarters of the M5 tracks over it to signals.
+# most of the M5 tracks over it (about 14 of every 22) to signals.
 define_pdn_grid -name register_files -macro -voltage_domains CORE \
   -cells {fakeregfile_64x64} -halo 2.16
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
