@@ -312,12 +312,12 @@ Memories
 
 The fourteen macros take 14,320 um2 and 64 mW. Their signal pins lie on the west edge on M4, so
 facing pairs are mirrored, and their supply pins are M4 stripes across their width. The kit gives
-no usable simulation model for the 64x256 and the register file, so we wrote our own from the LEF
-and Liberty pins. Read data is registered at the rising edge and held until the next read.
+no usable simulation model for the 64x256 and the register file, so the project has its own, written
+from the LEF and Liberty pins. Read data is registered at the rising edge and held until the next read.
 
 The Liberty views are typical only. Every macro figure here is an estimate, and the constraints
 derate macro delays by 10% (twice the cells' 5%). The kit gives 218 ps from clock to read data
-and 50 ps of setup on every macro pin, so we plan with 240 ps and 55 ps. The table read leaves
+and 50 ps of setup on every macro pin, so the plan takes 240 ps and 55 ps. The table read leaves
 888.9 - 27 - 240 = 622 ps for the compare and the DPID select in the widen cycle, before the
 derate of the logic.
 
@@ -419,7 +419,7 @@ control). Both our receivers use ``frm_credit_return`` and both our senders use
   the core reset. Counting it let the crossbar output send more flits than the crossbar's reissue
   allowed (counterexample C1).
 
-We checked these rules in a Murphi model of all four loops with every reset that reaches them,
+These rules are checked in a Murphi model of all four loops with every reset that reaches them,
 at any time (Credit loop model). It found the following rules necessary, and the design keeps
 each of them.
 
@@ -617,8 +617,8 @@ W - 8 + r + c. The window sends in the following cycle only if
 At W = 7 the workload has a split with a one-slot remainder followed by a buffered chunk that holds
 a single long header (c = 2). That leaves two slots in the window, so one cycle sends nothing. At
 W = 8 the workload never meets a failing case, but a mix can, for instance r = 1 and c = 2. Since
-r and c are at least 1, only W = 10 and larger meet the condition for every r and c. We keep
-W = 8 and record this as an open weakness (design review, DR-25).
+r and c are at least 1, only W = 10 and larger meet the condition for every r and c. The design
+keeps W = 8 and record this as an open weakness (design review, DR-25).
 
 Sizing
 ------
@@ -849,10 +849,13 @@ Power grid
 * M5, M6 and M7 straps at a 5.4 um pitch over the whole core; M7's are
   0.544 um wide, under M7's limit of 640 nm across a shape and no multiple
   of its 64 nm width.
-* M8 straps at a 5.4 um pitch and M9 straps at a 21.6 um pitch, with the
+* M8 straps at a 5.4 um pitch and M9 straps at a 10.8 um pitch, with the
   block's supply pins on M9.
 * Each layer joins the next where their straps cross.
-* Macros join through M5 straps laid over their M4 supply stripes.
+* Macros join through M5 straps laid over their M4 supply stripes: at the
+  core's 5.4 um pitch over the SRAMs, and at 1.08 um over the two register
+  files, which are 8.36 um wide and would otherwise be crossed by one strap
+  of each net.
 
 M7 shares its tracks between the straps and signals, which use M1 to M7. Static IR drop must stay
 under 3% per rail with 6 mW for each 64x256, 2.5 mW for each 256x32 and 3 mW for each register
@@ -923,7 +926,7 @@ about 45 ps at SS, so that case fails (the design review found -11 ps).
 Each data input is therefore matched to its own capture flop's clock, arriving 0 to 40 ps ahead
 of it (m from 0 to 40, aim 20). The capture skew then no longer enters either slack.
 
-We count m with the sign-off timing's early and late arrivals, over both data edges: the least
+m is counted with the sign-off timing's early and late arrivals, over both data edges: the least
 m is the early clock less the late data, and the most m the late clock less the early data. At
 SS the early and late arrivals of a capture clock at 110 ps differ by about 20 ps, and those of
 a 95 ps data path by about 10 ps plus the difference between its rising and falling delays. The

@@ -1,7 +1,7 @@
 First synthesis
 ===============
 
-We synthesized the complete RTL to count cells before the window size is
+The complete RTL was synthesized to count cells before the window size is
 fixed. The run used the slow corner (SS, 0.63 V, 100 C) in RVT and LVT, kept
 every register under its RTL name and polarity, limited plain flops to those
 with a scan twin, and kept the 64 instantiated clock gates. The netlist is

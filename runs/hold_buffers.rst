@@ -2,8 +2,8 @@ Hold buffers of the second full pass
 ====================================
 
 The routed layout of the second full pass (``make signoff`` at commit
-95cbf25) holds 13,685 hold buffers, 15.4% of its 88,705 placed cells. We
-counted every cell by kind and traced every chain of hold buffers to the
+95cbf25) holds 13,685 hold buffers, 15.4% of its 88,705 placed cells. Every
+cell was counted by kind and every chain of hold buffers traced to the
 hold path through it, to see which paths the buffers serve and what made
 them short.
 
@@ -19,7 +19,7 @@ Cell kinds
 
 The repair names its hold buffers ``hold<n>``. The tree stage's database
 holds 7,317 of them, against 224 and 7,087 that its log reports inserted.
-We did not trace the six left over. The route stage's log reports 6,368 more
+The six left over were not traced. The route stage's log reports 6,368 more
 in six rounds, exactly the difference to the routed database, and the
 finish stage adds none.
 

@@ -9,7 +9,7 @@ private branch at 79 to 91 ps. The capture flops therefore sat 86 ps before
 the lane's mean arrival (limit 44.4 ps), and the insertion over all sinks was
 187 ps against 150.
 
-We rebuilt each lane's tree by hand in the tree stage (``flow/7_cts.tcl``,
+Each lane's tree is now built by script in the tree stage (``flow/7_cts.tcl``,
 section RECEIVE LANE TREES). The built tree is taken down to its registers
 and gates. Each entry's flops are cut into groups of ten or fewer, and each
 group gets a copy of the entry's clock gate with the gate's own enable and
