@@ -43,7 +43,7 @@ of every pin is in the abstract.
 
 .. pin table begin
 
-Coordinates are those of the routed layout of commit 8a24ac0, in um from the southwest corner
+Coordinates are those of the routed layout of commit e02e100, in um from the southwest corner
 of the die. The notch's horizontal edge lies at y = 110.970 from x = 0 to 121.014, and
 its vertical edge at x = 121.014 from y = 110.970 to 201.690. Every pin is 0.024 um
 wide and reaches 0.5 um into the block from its edge.
@@ -138,20 +138,20 @@ Clocks
      - ``rx_a_clk``
      - forwarded by the link layer with lane A
      - 888.9 ps
-     - 128.0 / - / 83.0
-     - 127.6 / 99.0 / 84.4
+     - 127.5 / - / 82.4
+     - 127.2 / 98.6 / 84.1
    * - rx_b
      - ``rx_b_clk``
      - forwarded by the link layer with lane B
      - 888.9 ps
-     - 132.7 / - / 86.4
-     - 136.0 / 106.0 / 90.6
+     - 132.8 / - / 85.7
+     - 135.7 / 105.9 / 90.6
    * - mgmt
      - ``mgmt_clk``
      - board management
      - 10 ns
-     - 161.2 / - / 104.6
-     - 162.4 / - / 105.5
+     - 158.0 / - / 105.6
+     - 159.1 / - / 106.7
    * - tx_a, tx_b
      - ``tx_a_clk``, ``tx_b_clk`` (outputs)
      - core, through one clock gate and port buffer per lane
@@ -162,8 +162,8 @@ Clocks
 The core figures come from the clock report and the latest receive sinks from the lane report
 (every sink of the forwarded clock), timed without derates on the sign-off extraction. The
 receive and mgmt means, and the mgmt latest sink, come from the flow's own timing of the routed
-layout, which reports SS and FF only. The receive capture flops alone see 107.1 / 82.4 / 69.6 ps
-on lane A and 110.2 / 85.0 / 72.1 ps on lane B, about 20 ps before the rest of each lane, inside
+layout, which reports SS and FF only. The receive capture flops alone see 105.4 / 80.5 / 67.8 ps
+on lane A and 109.6 / 83.5 / 70.2 ps on lane B, about 20 ps before the rest of each lane, inside
 the port skew limit.
 
 * ``core_clk`` enters on the south edge between the forward buffer row and the tables. The
@@ -176,10 +176,10 @@ the port skew limit.
 
 The forwarded transmit clock is ``core_clk`` through the lane's always-enabled clock gate and port
 buffer. The launch flops of the lane hang on the same branch of the core tree, so data and clock
-leave together. The forwarded rising edge reaches ``tx_a_clk`` 332.2 to 350.8 ps after the core
-edge at ``core_clk`` at SS, 241.6 to 253.7 at TT and 191.0 to 199.9 at FF, and ``tx_b_clk`` 332.5
-to 351.2, 241.6 to 253.6 and 190.7 to 199.6 ps. Every data pin switches within 60 ps of that edge
-at our pins (measured -36.4 to +14.5 ps at SS on ``tx_a`` and -35.0 to +13.7 ps on ``tx_b``). The link layer captures on the falling edge, so it keeps T / 2 - 60 = 384 ps
+leave together. The forwarded rising edge reaches ``tx_a_clk`` 332.8 to 353.0 ps after the core
+edge at ``core_clk`` at SS, 243.4 to 256.6 at TT and 193.3 to 203.1 at FF, and ``tx_b_clk`` 330.7
+to 351.2, 240.8 to 253.9 and 190.4 to 200.0 ps. Every data pin switches within 60 ps of that edge
+at our pins (measured -38.2 to +14.2 ps at SS on ``tx_a`` and -37.0 to +13.4 ps on ``tx_b``). The link layer captures on the falling edge, so it keeps T / 2 - 60 = 384 ps
 of setup and of hold at our pins. The Lane report document gives every lane and corner.
 
 Resets
@@ -331,11 +331,12 @@ passed on the routed netlist (803 cycles).
 Power
 -----
 
-The block takes VDD and VSS on M9 only: 14 straps for each rail, 1.6 um wide, at a pitch of
-21.6 um for each rail with the VDD strap 3.2 um east of its VSS strap. They run the height of
+The block takes VDD and VSS on M9 only: 28 straps for each rail, 1.6 um wide, at a pitch of
+10.8 um for each rail with the VDD strap 3.2 um east of its VSS strap (the first VSS strap at
+x = 3.08 um, the first VDD strap at x = 6.28 um, centres). They run the height of
 each part of the L, from 1.07 um above the south edge to 1 um below the notch or the north edge.
-Below them the block has its own M8 straps (5.4 um), M5 to M7 straps (5.4 um), M2 followpins and
-M1 rails. Signals stay on M1 to M7. The top's grid must meet our M9 straps. It may route M9 between
+Below them the block has its own M8 straps (5.4 um), M5 to M7 straps (5.4 um), M5 straps at
+1.08 um over the two register files, M2 followpins and M1 rails. Signals stay on M1 to M7. The top's grid must meet our M9 straps. It may route M9 between
 them, but nothing below M9 over the L.
 
 The drop limit of 3% per rail holds from the chip's supply to our cells, and because the drops of
@@ -404,9 +405,9 @@ Model check
 extraction at the same corner, with every port at zero delay against its clock and the same
 derates on both, and compares the worst setup and hold slack at every port. A model that shows
 more slack than the netlist by over 2 ps fails the check, and one with less is listed. On the
-views of the closure pass all three models passed. Of 4,568 setup and hold arcs at each corner,
-all but those of the transmit data pins agree within 1 ps, and the transmit pins differ as
-follows.
+views of the release run all three models passed. Of 4,568 setup and hold arcs at each corner,
+all but those of the transmit data pins agree within 1.4 ps at SS, 0.9 ps at TT and 0.4 ps at
+FF, and the transmit pins differ as follows.
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +417,13 @@ follows.
      - Model less netlist, setup and hold
    * - SS
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -22.4 to -22.0 ps
+     - -23.5 to -23.2 ps
    * - TT
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -17.1 to -16.7 ps
+     - -17.9 to -17.6 ps
    * - FF
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -14.0 to -13.6 ps
+     - -14.9 to -14.6 ps
 
 The model is pessimistic there because its clock-to-output arc and its forwarded-clock arc each
 carry the derates over the whole shared part of the core tree, which the netlist's timing takes
@@ -437,8 +438,8 @@ Open items
   drop alone (4.04% on VDD and 3.58% on VSS at the forward descriptor queue, against 3%), so
   nothing is left for the levels above until the macro grid over the two register files is
   mended.
-* A top that times the transmit lanes through the timing model sees the window 22 ps tighter at SS
-  (17 at TT, 14 at FF) than the netlist does, because the model cannot share the clock path of the
+* A top that times the transmit lanes through the timing model sees the window 23 ps tighter at SS
+  (18 at TT, 15 at FF) than the netlist does, because the model cannot share the clock path of the
   launch flops and the forwarded clock. The transmit window should be judged on the netlist with
   its SPEF, or taken from the lane report.
 * The timing models cover the functional mode only. Shift timing at the top needs the netlist.
