@@ -9,8 +9,8 @@ register port, the resets, scan and ``core_clk`` are on the south edge. Every po
 is specified in the interface document (Lilac-FRM interface). These notes give what the chip
 around the block must provide and what it gets.
 
-Figures come from the routed layout of the closure pass (a clean build of commit 8a24ac0), its
-extraction and its sign-off run (run record Closure pass), unless they name another run. The
+Figures come from the routed layout of the release run (a clean build of commit e02e100), its
+extraction and its sign-off run (run record Release 1.0 run), unless they name another run. The
 hand-off views of these notes were made from that same database.
 
 Outline
@@ -132,8 +132,8 @@ Clocks
      - ``core_clk``
      - switch PLL
      - 888.9 ps
-     - 264.0 / 195.0 / 156.9
-     - 306.3 / 223.8 / 178.6
+     - 265.7 / 197.3 / 159.1
+     - 299.6 / 219.6 / 177.6
    * - rx_a
      - ``rx_a_clk``
      - forwarded by the link layer with lane A
@@ -291,7 +291,7 @@ Crossbar
   as the link layer does.
 * The chunks of one flit come in order but not necessarily in consecutive cycles.
 * Every crossbar port is registered at our east edge, and the port registers sit within 30 ps of
-  their mean clock arrival (-9.0 to +22.5 ps at SS, clock report).
+  their mean clock arrival (-9.8 to +8.6 ps at SS, clock report).
 
 Scan and test mode
 ------------------
@@ -351,14 +351,15 @@ M9 straps and the macros at the powers of the specification (64 mW in all), is a
    * - Chip limit
      - 3% (21.0 mV of 0.70 V)
    * - Block, from our M9 straps
-     - 4.04% (28.3 mV) at ``u_forward_buffer.u_descriptors.u_macro`` (3.58% on VSS)
+     - 1.27% (8.89 mV) at ``u_reverse_buffer.u_descriptors.u_macro`` (1.21%, 8.5 mV on VSS)
    * - Left for the levels above
-     - none (-1.04%)
+     - 1.73% (12.1 mV) on VDD, 1.79% (12.5 mV) on VSS
 
-The block alone is over the limit, so as it stands nothing is left for the top's grid and the
-package. The worst point is the forward descriptor queue, a register file 8.36 um wide that the
-macro grid reaches with two M5 straps only (run record Closure pass). The top's share follows
-from 3% less our figure once that is mended.
+The top's grid, the bumps and the package share what is left. The worst point is the reverse
+descriptor queue, a register file 8.36 um wide with its own M5 straps at 1.08 um (run record
+Register-file grid). The figure is static, with our M9 straps held at the supply, so the top's
+own drop to our M9 pins adds to it in full. Power and drop rest on the macros' stated powers
+(specification, section Power grid), since the SRAMs are black boxes to the analysis.
 
 Hand-off views
 --------------
@@ -434,10 +435,8 @@ more setup slack than the netlist.
 Open items
 ----------
 
-* The design is not signed off. The whole sign-off run of the closure pass failed on the static
-  drop alone (4.04% on VDD and 3.58% on VSS at the forward descriptor queue, against 3%), so
-  nothing is left for the levels above until the macro grid over the two register files is
-  mended.
+* The block is signed off by the release run (SIGNOFF PASS). Sign-off's ``--release`` bars
+  were not applied in that run.
 * A top that times the transmit lanes through the timing model sees the window 23 ps tighter at SS
   (18 at TT, 15 at FF) than the netlist does, because the model cannot share the clock path of the
   launch flops and the forwarded clock. The transmit window should be judged on the netlist with

@@ -13,3 +13,6 @@ receive_trees_e5,routed,flow,0.00612,0.0,0.00445,1087,,28864.4,82207
 descriptor_row_f1,routed,flow,0.01057,0.0,0.00899,423,,28896.8,83187
 hold_padding_f2,routed,flow,0.01029,0.0,0.00295,533,,28712.2,80111
 closure_pass,routed,sign-off (whole run),0.010819,0.0,0.003883,372,0,28659.8,79224
+ir_grid_pdn,routed,flow,-0.0052,,-0.0058,,,,
+ir_grid_tx,routed,flow,0.01225,0.0,0.00316,,,,79687
+release,routed,sign-off (whole run),0.011903,0.0,0.001688,615,0,28681.4,79691
