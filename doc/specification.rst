@@ -958,6 +958,12 @@ tree is built, the constraints give ``tx_a`` and ``tx_b`` 60 ps of clock latency
 to stand for it. Once the tree is built every clock is propagated and the real branch delay
 replaces the estimate.
 
+The window holds only if every pin sees the same launch delay. Each data pin is therefore driven
+by a launch flop and an inverter of fixed sizes (SDFHx4 and INVx3) with no buffer between
+inverter and pin, set in the tree stage and kept from later repair, so that the spread at the
+pins comes from the wires. Left to the repairs, the sizes changed from one layout to the next and
+the window at SS shrank from about 20 ps to 2 (run record Register-file grid).
+
 Verification
 ------------
 
