@@ -16,3 +16,4 @@ closure_pass,routed,sign-off (whole run),0.010819,0.0,0.003883,372,0,28659.8,792
 ir_grid_pdn,routed,flow,-0.0052,,-0.0058,,,,
 ir_grid_tx,routed,flow,0.01225,0.0,0.00316,,,,79687
 release,routed,sign-off (whole run),0.011903,0.0,0.001688,615,0,28681.4,79691
+baseline_1_0,routed,release layout (measurements only),0.011903,0.0,0.001688,615,0,28681.4,79691

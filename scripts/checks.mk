@@ -92,3 +92,19 @@ cell-kinds: | $$(MENDED_LIBERTY)
 	  $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/cell_kinds.tcl > $(LOGS)/cell_kinds.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/cell_kinds.log; exit 1; }
 	@cat $(REPORTS)/cell_kinds.rpt
+
+# WORKLOAD POWER BY GROUP
+# Reads the power table and activity of a sign-off run, which this target never starts.
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+# The layout holds SLVT fill cells, so every flavour's LEF is read.
+POWER_LEF_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(REPORTS)
+	python3 scripts/power_groups.py --netlist $(FINAL_NETLIST) --lef $(POWER_LEF_FILES) \
+	  --power $(POWER_TABLE) --activity $(ACTIVITY) --limits signoff/$(TOP).limits.toml \
+	  --macro-liberty $(MACROS:%=$(LIB_DIR)/%.lib) > $(REPORTS)/power_groups.rpt
+	@cat $(REPORTS)/power_groups.rpt
