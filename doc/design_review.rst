@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had taken no part in i
 the requirements and the plan. They worked concrete cases through it and reported each fault with
 the case that shows it. DR-1 to DR-19 come from that review. DR-20 to DR-23 come from a second
 reading of the plan, and each of them also fails a seeded bug in the credit loop model (Credit
-loop model, section Counterexamples). DR-24 and DR-25 came up during the design work. The
+loop model, section Counterexamples). DR-24 and DR-25 came up during the design work, and DR-26 in the power recovery of release 1.1. The
 specification carries every fix, and DR-25 is open.
 
 Bench runs are ``+test=NAME`` runs of ``tb/lilac_frm_tb.sv``. C1 to C9 are the credit loop
@@ -200,3 +200,13 @@ model's counterexamples, which the ``counterexamples`` run replays.
        mix, at about 2,000 cells a slot (specification, section Throughput).
      - ``workload`` (``fwd_cycles_per_flit``); the last phase of ``directed`` repeats the mix
        and reads 6.000 cycles per PBR flit (``fwd_cycles_per_flit_short_chunks``)
+   * - DR-26
+     - minor
+     - Each SRAM clock pin draws 1.345 pJ on every clock edge whether its enable is asserted or
+       not. On the workload the SRAM clock pins took 48.4 of the 61.25 mW of cell and pin power at
+       TT, while the enables were asserted in 1.6% to 8.5% of the cycles (release 1.0 baseline).
+     - Each SRAM port is clocked through a clock gate of its own, enabled by that port's enable
+       (``ce_in``, ``wen_in``, ``ren_in``) and by ``scan_en``. The macros ignore an edge with
+       the enable low, so their function is unchanged.
+     - every bench run, unchanged; equivalence of the placed netlist with the RTL; sign-off's
+       workload power

@@ -9,16 +9,23 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# The SRAM clock pins are taken off the clock while the tree is built, and
-# hung on the register tree once it stands, so that their arrival is set
-# here and not by the tree builder's own balancing of macros.
+# Each SRAM clock pin is driven by a clock gate of its own. The gates' clock
+# pins are taken off the clock while the tree is built, and hung on the
+# register tree once it stands, so that the SRAMs' arrival is set here and not
+# by the tree builder's own balancing of macros.
 set macro_clock_pins {}
 foreach inst [macro_instances] {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set gate [driver_inst [$iterm getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_clock_pins [list $inst [[$iterm getMTerm] getName] $gate_clock]
+    $gate_clock disconnect
   }
 }
 
@@ -134,9 +141,11 @@ proc tree_source {x y target {exclude {}}} {
 set macro_buffers [dict create]
 foreach inst [macro_instances] {
   set pins {}
-  foreach iterm $macro_clock_pins {
-    if {[$iterm getInst] eq $inst} {
-      lappend pins $iterm
+  foreach entry $macro_clock_pins {
+    lassign $entry macro pin_name gate_clock
+    if {$macro eq $inst} {
+      lappend pins $gate_clock
+      set macro_pin $pin_name
     }
   }
   lassign [[lindex $pins 0] getAvgXY] found x y
@@ -151,7 +160,7 @@ foreach inst [macro_instances] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  dict set macro_buffers $inst [list $buffer [lindex $pins 0] $x $y [expr {$register_latency + $offset}] 30.0]
+  dict set macro_buffers $inst [list $buffer $macro_pin $x $y [expr {$register_latency + $offset}] 30.0]
 }
 
 foreach pass {1 2} {
@@ -166,7 +175,7 @@ foreach pass {1 2} {
   estimate_parasitics -placement
   dict for {inst entry} $macro_buffers {
     lassign $entry buffer pin x y target delay
-    set arrival [pin_arrival $inst [[$pin getMTerm] getName]]
+    set arrival [pin_arrival $inst $pin]
     set driver_arrival 0.0
     foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -184,7 +193,7 @@ dict for {inst entry} $macro_buffers {
   set best ""
   foreach master $macro_buffer_sizes {
     replace_cell [get_cells [$buffer getName]] $master
-    set gap [expr {abs([pin_arrival $inst [[$pin getMTerm] getName]] - $target)}]
+    set gap [expr {abs([pin_arrival $inst $pin] - $target)}]
     if {$best eq "" || $gap < $best_gap} {
       set best $master
       set best_gap $gap

@@ -100,6 +100,7 @@ module frm_flit_buffer
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_memory
     frm_buffer_ram u_memory (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (memory_enable),
       .write      (pair_write),
       .address    (memory_address),
@@ -117,6 +118,7 @@ module frm_flit_buffer
 
   frm_descriptor_ram u_descriptors (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (in_stage || pair_write),
     .write_address (memory_write_word),
     .write_data    ({in_desc, in_desc}),

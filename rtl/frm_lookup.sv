@@ -97,6 +97,7 @@ module frm_lookup
 
     frm_table_ram u_table (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (enable),
       .write      (write),
       .address    (address),

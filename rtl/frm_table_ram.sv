@@ -1,6 +1,7 @@
 // One copy of the ID table, held in a 256x32 SRAM macro.
 module frm_table_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,8 +9,21 @@ module frm_table_ram (
   output logic [31:0] read_data
 );
 
+  // CLOCK GATE
+  // The macro draws its clock pin's energy on every edge, enabled or not, so its clock
+  // runs only in the cycles that read or write it.
+  logic macro_clock;
+
+  frm_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (macro_clock)
+  );
+
+  // MACRO
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
