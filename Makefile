@@ -90,16 +90,33 @@ endif
 
 # SIGN-OFF
 # From a clean checkout this builds the level through synthesis, layout and GDS,
-# runs the whole sign-off in both modes and records its figures in
-# runs/signoff.csv, then runs the project's own checks on the routed layout.
-# Every step runs even after another has failed, and the target fails if any did.
+# runs the whole sign-off in both modes, whose record check compares the run's
+# figures with runs/signoff.csv, then runs the project's own checks on the
+# routed layout. Every step runs even after another has failed, and the target
+# fails if any did. `make release` does the same under sign-off's release bars,
+# where an open item fails. `make record` writes the run's figures to
+# runs/signoff.csv after a change that moves them (RECORD_ONLY names checks to
+# renew alone), and the file is committed with that change.
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
+RECORD_ONLY ?=
 
-signoff: $(SYNTH_NETLIST) $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
-	@mkdir -p $(LOGS); status=0; \
-	signoff run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks 2>&1 | tee $(LOGS)/checks.log || status=1; \
-	exit $$status
+signoff_run = mkdir -p $(LOGS); status=0; \
+  signoff run $(CONFIG) -j 4 $(1) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks 2>&1 | tee $(LOGS)/checks.log || status=1; \
+  exit $$status
+
+.PHONY: release record
+signoff: $(SIGNOFF_INPUTS)
+	@$(call signoff_run,)
+
+release: $(SIGNOFF_INPUTS)
+	@$(call signoff_run,--release)
+
+record: $(SIGNOFF_INPUTS)
+	@mkdir -p $(LOGS)
+	signoff run $(CONFIG) -j 4 --record $(if $(RECORD_ONLY),--only $(RECORD_ONLY)) --out build/signoff/record \
+	  2>&1 | tee $(LOGS)/record.log
 
 # HAND-OFF
 # The views and the lane report are made from the routed layout of one run.
