@@ -348,6 +348,87 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# NOTCH POCKETS
+# The database keeps the die as a box with the notch obstructed on every
+# layer, so each pin on a notch edge ends on that obstruction, and the
+# router's checker marked a short and an end-of-line fault at every one of
+# the 1,092 pins there. On each pin's layer the obstruction is drawn back
+# from the pin's end by 0.1 um and from its sides by 72 nm. On a routed
+# layout the checker still found an end-of-line fault at every pin
+# with 48 nm at the end, and a spacing fault with 60 nm at the sides. Since
+# the obstruction keeps more than 60 nm from any wire, no other net fits in
+# a pocket.
+set dbu [$block getDbUnitsPerMicron]
+set depth [expr {round(0.1 * $dbu)}]
+set side [expr {round(0.072 * $dbu)}]
+set notch_left 0
+set notch_right [expr {round($notch_width * $dbu)}]
+set notch_bottom [expr {round($notch_y * $dbu)}]
+set notch_top [expr {round($die_height * $dbu)}]
+set pockets [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$box yMax] == $notch_bottom && [$box xMax] <= $notch_right} {
+        dict lappend pockets [$layer getName] [list [expr {[$box xMin] - $side}] $notch_bottom \
+          [expr {[$box xMax] + $side}] [expr {$notch_bottom + $depth}]]
+      } elseif {[$box xMin] == $notch_right && [$box yMin] >= $notch_bottom} {
+        dict lappend pockets [$layer getName] [list [expr {$notch_right - $depth}] [expr {[$box yMin] - $side}] \
+          $notch_right [expr {[$box yMax] + $side}]]
+      }
+    }
+  }
+}
+
+proc obstruct {layer x0 y0 x1 y1} {
+  if {$x1 > $x0 && $y1 > $y0} {
+    odb::dbObstruction_create [ord::get_db_block] $layer $x0 $y0 $x1 $y1
+  }
+}
+
+set pocket_count 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {![dict exists $pockets [$layer getName]] || [$box xMin] != $notch_left || [$box yMin] != $notch_bottom
+      || [$box xMax] != $notch_right || [$box yMax] != $notch_top} {
+    continue
+  }
+  set layer_pockets [dict get $pockets [$layer getName]]
+  odb::dbObstruction_destroy $obstruction
+  obstruct $layer $notch_left [expr {$notch_bottom + $depth}] [expr {$notch_right - $depth}] $notch_top
+
+  # Strip along the horizontal edge, cut at its pockets
+  set start $notch_left
+  foreach pocket [lsort -integer -index 0 $layer_pockets] {
+    lassign $pocket px0 py0 px1 py1
+    if {$py0 != $notch_bottom || $px1 == $notch_right} {
+      continue
+    }
+    obstruct $layer $start $notch_bottom $px0 [expr {$notch_bottom + $depth}]
+    obstruct $layer $px0 $py1 $px1 [expr {$notch_bottom + $depth}]
+    set start $px1
+    incr pocket_count
+  }
+  obstruct $layer $start $notch_bottom [expr {$notch_right - $depth}] [expr {$notch_bottom + $depth}]
+
+  # Strip along the vertical edge, cut at its pockets
+  set start $notch_bottom
+  foreach pocket [lsort -integer -index 1 $layer_pockets] {
+    lassign $pocket px0 py0 px1 py1
+    if {$px1 != $notch_right || $py0 == $notch_bottom} {
+      continue
+    }
+    obstruct $layer [expr {$notch_right - $depth}] $start $notch_right $py0
+    obstruct $layer [expr {$notch_right - $depth}] $py0 $px0 $py1
+    set start $py1
+    incr pocket_count
+  }
+  obstruct $layer [expr {$notch_right - $depth}] $start $notch_right $notch_top
+}
+puts "notch pockets: $pocket_count"
+
 # REPORT
 set tech [[ord::get_db] getTech]
 set report [open $reports/2_floorplan.rpt w]
