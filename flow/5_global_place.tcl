@@ -15,8 +15,11 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_enable_net [[[$block findBTerm scan_en] getNet] getName]
 set_dont_touch [get_nets $scan_enable_net]
 
+# The placer's timing repair weights the nets but is not kept. Kept, it left
+# 8,057 buffers in release 1.0, most on single bits of the 512-bit buses,
+# and the repairs after the clock tree put back fewer than that.
 set density 0.60
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 
 # CLOCK DOMAINS
 # A flop's domain is the clock of the port that its clock pin traces back to,
@@ -331,14 +334,16 @@ close $report
 
 # SCAN ENABLE TREE
 # The enable reaches every scan flop and clock gate. Loads are split by
-# location into even groups of at most 24, each driven by a buffer at its
+# location into even groups of at most 64, each driven by a buffer at its
 # centre, and the buffers are grouped again until the port drives a single
 # root buffer. A port that drives a whole group itself spans the die with its
 # wire, and its slew then breaks the limit at the buffers.
-# Above the leaves the wires are long, so those buffers are stronger.
-set leaf_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+# Above the leaves the wires are long, so those buffers are stronger. The
+# enable is held by case analysis in both modes, so only slew and load bind
+# the leaves. Groups of 24 on BUFx4 took 1,107 buffers in release 1.0.
+set leaf_buffer [$db findMaster BUFx8_ASAP7_75t_R]
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
-set group_size 24
+set group_size 64
 
 # A trunk buffer drives at most six others, since those lie far apart. With
 # 24 of them over half the die, their inputs saw edges of 440 ps.
@@ -418,7 +423,7 @@ set_dont_touch [get_nets [list $scan_enable_net scan_en_tree_*]]
 # reaches, so they are read again now that the chains exist.
 global_connect
 read_checked_sdc $::env(SDC_FILE)
-global_placement -incremental -timing_driven -density $density
+global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
 
 # The refresh pulls the enable's root buffer to the port, since the port's
 # own net has a single load. Its net to the trunk then crossed the die
