@@ -36,10 +36,13 @@ record $report before
 # each round routing again only the nets that it touched. A hold margin just
 # under 0 keeps the repair from padding the endpoints that meet hold
 # narrowly, which put 1,909 buffers into a layout whose worst hold slack was
-# already 3.5 ps. Hold is kept 3 ps clear instead by repairing against 3 ps
-# more hold uncertainty than the constraints' 8 ps, which are read again
-# afterwards. A last route puts back the patches that extraction drops.
-set hold_reserve 3.0
+# already 3.5 ps. Hold is kept clear instead by repairing against more hold
+# uncertainty than the constraints' 8 ps, which are read again afterwards. A
+# reserve of 3 ps left 1.7 ps at sign-off's fast corner in release 1.0, at a
+# table SRAM input whose typical-only view sign-off reads 1.3 ps worse than
+# this extraction. At 7 ps the repair touches about 130 endpoints. A last
+# route puts back the patches that extraction drops.
+set hold_reserve 7.0
 set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 repair_on_extraction $platform_dir/rcx_patterns.rules -0.01 3
 read_checked_sdc $::env(SDC_FILE)
