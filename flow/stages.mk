@@ -109,12 +109,21 @@ $(PICTURE): $(call content,picture,flow/picture.tcl flow/platform.tcl $(PLACED_D
 $(FINAL_PICTURE): $(call content,final_picture,flow/picture.tcl flow/platform.tcl $(FINAL_DEF),)
 	$(call draw,$(FINAL_DEF),$@)
 
-.PHONY: layout pin-order check-floorplan cts route eco finish
+# The README's picture: each unit's named cells coloured and labelled, and the
+# macros outlined, on the routed layout.
+FLOORPLAN_PICTURE := $(BUILD)/floorplan.png
+PICTURE_LEF_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
+
+$(FLOORPLAN_PICTURE): $(call content,floorplan_picture,scripts/layout_picture.py $(FINAL_DEF),)
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --def $(FINAL_DEF) --lef $(PICTURE_LEF_FILES) --out $@
+
+.PHONY: layout pin-order check-floorplan cts route eco finish floorplan-picture
+floorplan-picture: $(FLOORPLAN_PICTURE)
 layout: $(PLACED_DEF) $(PICTURE)
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
-finish: $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE)
+finish: $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE) $(FLOORPLAN_PICTURE)
 
 pin-order:
 	python3 flow/make_pin_order.py
