@@ -334,16 +334,17 @@ close $report
 
 # SCAN ENABLE TREE
 # The enable reaches every scan flop and clock gate. Loads are split by
-# location into even groups of at most 64, each driven by a buffer at its
+# location into even groups of at most 24, each driven by a buffer at its
 # centre, and the buffers are grouped again until the port drives a single
 # root buffer. A port that drives a whole group itself spans the die with its
 # wire, and its slew then breaks the limit at the buffers.
-# Above the leaves the wires are long, so those buffers are stronger. The
-# enable is held by case analysis in both modes, so only slew and load bind
-# the leaves. Groups of 24 on BUFx4 took 1,107 buffers in release 1.0.
-set leaf_buffer [$db findMaster BUFx8_ASAP7_75t_R]
+# Above the leaves the wires are long, so those buffers are stronger. Groups
+# of 64 on a BUFx8 saved 690 buffers, but sign-off read 325 ps of slew (limit
+# 320) at the receive gates' enable buffers, which the lane trees hang on
+# these leaves far from their centre, where the flow's extraction read 197.
+set leaf_buffer [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
-set group_size 64
+set group_size 24
 
 # A trunk buffer drives at most six others, since those lie far apart. With
 # 24 of them over half the die, their inputs saw edges of 440 ps.
