@@ -44,7 +44,23 @@ record $report before
 # route puts back the patches that extraction drops.
 set hold_reserve 7.0
 set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
+
+# The port budgets count from the register nearest the clock's mean arrival
+# over all corners here, and at each corner's own mean in sign-off, which
+# read the scan and crossbar inputs 6 to 7 ps worse at the fast corner than
+# this extraction did. The registers that those ports reach keep 6 ps more.
+set port_reserve 6.0
+set port_registers {}
+foreach port [get_ports {scan_in* xbi_* xbo_credit xbo_ready reg_req reg_write reg_addr* reg_wdata*}] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    lappend port_registers [get_cells -of_objects $pin]
+  }
+}
+set port_clock_pins [get_pins -of_objects [lsort -unique $port_registers] -filter "is_clock"]
+set_clock_uncertainty -hold [expr {8.0 + $hold_reserve + $port_reserve}] $port_clock_pins
+puts "registers behind a port reserve: [llength [lsort -unique $port_registers]]"
 repair_on_extraction $platform_dir/rcx_patterns.rules -0.01 3
+unset_clock_uncertainty -hold $port_clock_pins
 read_checked_sdc $::env(SDC_FILE)
 
 # RECEIVE LEADS
