@@ -311,7 +311,10 @@ Memories
      - 3.0 each
 
 The fourteen macros take 14,320 um2 and 64 mW. Their signal pins lie on the west edge on M4, so
-facing pairs are mirrored, and their supply pins are M4 stripes across their width. The kit gives
+facing pairs are mirrored, and their supply pins are M4 stripes across their width. The Liberty
+views also charge 1.345 pJ on every clock edge, enabled or not, so each SRAM port is clocked
+through a clock gate of its own in the wrapper, enabled by that port's enable or by ``scan_en``
+(DR-26). The kit gives
 no usable simulation model for the 64x256 and the register file, so the project has its own, written
 from the LEF and Liberty pins. Read data is registered at the rising edge and held until the next read.
 
@@ -794,7 +797,10 @@ Each direction runs straight along one arm of the L, so no 512-bit bus turns the
 * Register bridge beside the register port pins on the south edge.
 
 Channels between facing macros get no rows and their mouths stay free in global placement, so
-the pins' wires can leave and hold buffers for the macro inputs find room.
+the pins' wires can leave and hold buffers for the macro inputs find room. The macros block M1 to
+M4, so M6 is the only horizontal layer over an SRAM row, and the wires from a pair's 1,040 pins
+cross the macros' edges on it. Global routing keeps a quarter of M2 to M4 in reserve for pin
+access and a tenth of M5 to M7, which hold no cell pins.
 
 Pins
 ~~~~
@@ -837,6 +843,12 @@ Pins
      - M5
      - between the forward buffer row and the tables
 
+The layout database holds the L as its bounding box with the notch obstructed on every layer, so a
+pin on a notch edge ends on that obstruction. On each such pin's layer the obstruction leaves a
+pocket 0.1 um deep in front of the pin's end and 72 nm wide at its sides, so that the router's
+checker finds no short or end-of-line fault there. The obstruction keeps more than 60 nm from any
+wire, so no other net fits in a pocket.
+
 The order along each edge is the committed pin table, which the pin script reads. Every pin needs
 a track of its own. A receive lane spreads 273 pins over 46% of the 116 um edge (0.20 um each), a
 transmit lane over 46% of the 87 um edge (0.15 um each), and ``xbo`` over a quarter of the east
@@ -875,8 +887,8 @@ Clock trees
      - Target
    * - core
      - ``core_clk`` on the south edge
-     - skew 80 ps, insertion under 350 ps. Macros on the register tree. Crossbar port registers
-       within 30 ps of the mean arrival.
+     - skew 80 ps, insertion under 350 ps. Macros on the register tree, each port behind its own
+       clock gate. Crossbar port registers within 30 ps of the mean arrival.
    * - rx_a, rx_b
      - each forwarded clock pin
      - a hand-built tree of one depth for every register, insertion under 150 ps, capture skew
