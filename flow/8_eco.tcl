@@ -40,9 +40,12 @@ record $report before
 # uncertainty than the constraints' 8 ps, which are read again afterwards. A
 # reserve of 3 ps left 1.7 ps at sign-off's fast corner in release 1.0, at a
 # table SRAM input whose typical-only view sign-off reads 1.3 ps worse than
-# this extraction. At 7 ps the repair touches about 130 endpoints. A last
-# route puts back the patches that extraction drops.
-set hold_reserve 7.0
+# this extraction, and one of 7 ps left 4.2 ps at a scan link into a gated
+# register, whose gate this flow times with its mended view 2 ps faster
+# than sign-off does (9.6 ps here). At 10 ps the repair met 1,421 endpoints
+# with 2,329 buffers. A last route puts back the patches that extraction
+# drops.
+set hold_reserve 10.0
 set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 
 # The port budgets count from the register nearest the clock's mean arrival
