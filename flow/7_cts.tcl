@@ -26,6 +26,13 @@ foreach inst [macro_instances] {
     set gate_clock [$gate findITerm CLK]
     lappend macro_clock_pins [list $inst [[$iterm getMTerm] getName] $gate_clock]
     $gate_clock disconnect
+
+    # Global placement left some gates by their enable's driver, up to 130 um
+    # from the SRAM, with the gated clock on a long signal wire, and the two
+    # forward banks 50 ps early. Each gate is put at its SRAM's clock pin.
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
   }
 }
 
@@ -186,8 +193,12 @@ foreach pass {1 2} {
   }
 }
 # The buffer's size then trims the arrival at the SRAM pin. The source alone
-# left a forward bank 35 ps before the registers' mean (SS).
-set macro_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# left a forward bank 35 ps before the registers' mean (SS). Behind a clock
+# gate the buffer drives only the gate's clock pin, so its size moves the
+# arrival by a few picoseconds, and delay cells in its place reach about
+# 40 ps further.
+set macro_buffer_sizes {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 dict for {inst entry} $macro_buffers {
   lassign $entry buffer pin x y target delay
   set best ""
