@@ -17,3 +17,17 @@ ir_grid_pdn,routed,flow,-0.0052,,-0.0058,,,,
 ir_grid_tx,routed,flow,0.01225,0.0,0.00316,,,,79687
 release,routed,sign-off (whole run),0.011903,0.0,0.001688,615,0,28681.4,79691
 baseline_1_0,routed,release layout (measurements only),0.011903,0.0,0.001688,615,0,28681.4,79691
+trial_a_sram_gates,routed,flow,0.0076,0.0,0.0042,627,2184,28781.7,80961
+trial_b_placer_repair_off,routed,flow,0.0108,0.0,0.0042,1003,2184,28749.0,79424
+trial_c_region_reserve,routed,flow,0.0104,0.0,0.0056,1355,2184,28780.2,81145
+trial_d_region_reserve_placer_off,routed,flow,0.0115,0.0,0.0069,3516,2184,28702.0,78694
+trial_e_notch_pockets,routed,flow,0.0119,0.0,0.007,775,0,28672.7,78256
+trial_f_notch_pockets_placer_kept,routed,flow,0.0102,0.0,0.0066,491,0,28781.0,81297
+trial_g_upper_layer_reserve,routed,flow,0.0119,0.0,0.0047,43,0,28670.0,78182
+trial_g_signoff,routed,sign-off (size placement routing power slack electrical),0.012025,,0.002259,43,1,28670.0,78182
+trial_k_port_reserve,routed,flow,0.0108,0.0,0.0081,27,0,28776.7,80035
+trial_k_signoff,routed,sign-off (size placement routing power slack electrical),0.010585,,0.0042,27,0,28776.7,80035
+trial_k3_hold_reserve_10,routed,flow,0.0108,0.0,0.0108,27,0,28879.6,81797
+synthesis_area_goal,synthesis,synthesis,,,,,,25163.2,65439
+trial_m_sram_trim_delay_cells,routed,flow,0.0115,0.0,0.0109,51,0,28900.7,81990
+trial_n_sram_gate_at_pin,routed,flow,0.011,0.0,0.011,23,0,28897.6,81833
