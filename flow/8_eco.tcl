@@ -145,6 +145,33 @@ puts $report [format "lead_margin_least before %.1f after %.1f" [lindex [spread 
 detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
+# SCAN ENABLE LEAVES
+# The receive lane trees hang their gates' enable buffers on the scan enable
+# leaf that held the entry gate, which can lie 100 um away by then. Sign-off
+# read 323 ps of slew at SS (limit 320) at four such buffers of lane B, where
+# this extraction read about 200. Every leaf buffer that drives one is taken
+# to SLVT, whose cell has the same outline and pins, so no wire changes.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match scan_en_buffer_0_* [$inst getName]]} {
+    continue
+  }
+  set remote 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match rx_*_gate_enable_* [[$iterm getInst] getName]]} {
+      set remote 1
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {$remote && [string match *_ASAP7_75t_R $master]} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_R _ASAP7_75t_SL} $master]]
+    $inst setDoNotTouch 1
+    incr swapped
+  }
+}
+puts "scan enable leaves taken to SLVT: $swapped"
+
 # CHECKS
 global_connect
 check_supply_pins
