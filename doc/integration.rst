@@ -9,9 +9,9 @@ register port, the resets, scan and ``core_clk`` are on the south edge. Every po
 is specified in the interface document (Lilac-FRM interface). These notes give what the chip
 around the block must provide and what it gets.
 
-Figures come from the routed layout of the release run (a clean build of commit e02e100), its
-extraction and its sign-off run (run record Release 1.0 run), unless they name another run. The
-hand-off views of these notes were made from that same database.
+Figures come from the routed layout of the release 1.1 run (a clean build of commit c67e03e),
+its extraction and its sign-off run (run record Release 1.1 run), unless they name another run.
+The hand-off views of these notes were made from that same database.
 
 Outline
 -------
@@ -351,13 +351,15 @@ M9 straps and the macros at the powers of the specification (64 mW in all), is a
    * - Chip limit
      - 3% (21.0 mV of 0.70 V)
    * - Block, from our M9 straps
-     - 1.27% (8.89 mV) at ``u_reverse_buffer.u_descriptors.u_macro`` (1.21%, 8.5 mV on VSS)
+     - 0.56% (3.92 mV) on VDD, 0.57% (4.01 mV) on VSS, at ``u_lookup.g_table[2].u_table.u_macro``
    * - Left for the levels above
-     - 1.73% (12.1 mV) on VDD, 1.79% (12.5 mV) on VSS
+     - 2.44% (17.1 mV) on VDD, 2.43% (17.0 mV) on VSS
 
-The top's grid, the bumps and the package share what is left. The worst point is the reverse
-descriptor queue, a register file 8.36 um wide with its own M5 straps at 1.08 um (run record
-Register-file grid). The figure is static, with our M9 straps held at the supply, so the top's
+The top's grid, the bumps and the package share what is left. In release 1.0 the drop was 1.27%
+at the reverse descriptor queue; the SRAMs' clock gates took most of their Liberty pin power off
+the grid. On the workload at TT the block draws 78.6 mW (release 1.1 run), of which 64 mW is the
+SRAMs' stated power and 14.6 mW the cells' and the SRAM pins' power from the workload's activity
+(125.2 mW in release 1.0). The figure is static, with our M9 straps held at the supply, so the top's
 own drop to our M9 pins adds to it in full. Power and drop rest on the macros' stated powers
 (specification, section Power grid), since the SRAMs are black boxes to the analysis.
 
@@ -406,9 +408,9 @@ Model check
 extraction at the same corner, with every port at zero delay against its clock and the same
 derates on both, and compares the worst setup and hold slack at every port. A model that shows
 more slack than the netlist by over 2 ps fails the check, and one with less is listed. On the
-views of the release run all three models passed. Of 4,568 setup and hold arcs at each corner,
-all but those of the transmit data pins agree within 1.4 ps at SS, 0.9 ps at TT and 0.4 ps at
-FF, and the transmit pins differ as follows.
+views of the release 1.1 run all three models passed. Of 4,568 setup and hold arcs at each
+corner, all but those of the transmit data pins agree within 0.77 ps at SS, 0.48 ps at TT and
+0.40 ps at FF, and the transmit pins differ as follows.
 
 .. list-table::
    :header-rows: 1
@@ -418,13 +420,13 @@ FF, and the transmit pins differ as follows.
      - Model less netlist, setup and hold
    * - SS
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -23.5 to -23.2 ps
+     - -29.5 to -27.9 ps
    * - TT
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -17.9 to -17.6 ps
+     - -23.8 to -22.1 ps
    * - FF
      - ``tx_a_data``, ``tx_b_data`` (540)
-     - -14.9 to -14.6 ps
+     - -20.5 to -18.7 ps
 
 The model is pessimistic there because its clock-to-output arc and its forwarded-clock arc each
 carry the derates over the whole shared part of the core tree, which the netlist's timing takes
@@ -435,11 +437,13 @@ more setup slack than the netlist.
 Open items
 ----------
 
-* The block is signed off by the release run (SIGNOFF PASS). Sign-off's ``--release`` bars
-  were not applied in that run.
-* A top that times the transmit lanes through the timing model sees the window 23 ps tighter at SS
-  (18 at TT, 15 at FF) than the netlist does, because the model cannot share the clock path of the
-  launch flops and the forwarded clock. The transmit window should be judged on the netlist with
+* Release 1.1 is not signed off yet. Its release run failed sign-off's electrical check, on
+  322.9 ps of slew at four receive gate enable buffers against 320, and its record check, on one
+  stale figure of the record. The ECO change that mends the slew (commit 09d7d09) changes no
+  outline, pin or wire, and awaits a whole run. Release 1.0 (commit e02e100) is signed off.
+* A top that times the transmit lanes through the timing model sees the window up to 29.5 ps
+  tighter at SS (23.8 at TT, 20.5 at FF) than the netlist does, because the model cannot share the
+  clock path of the launch flops and the forwarded clock. The transmit window should be judged on the netlist with
   its SPEF, or taken from the lane report.
 * The timing models cover the functional mode only. Shift timing at the top needs the netlist.
 * The link-layer rules above await the confirmation of the link layer's owner.

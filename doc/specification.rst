@@ -871,7 +871,8 @@ Power grid
 
 M7 shares its tracks between the straps and signals, which use M1 to M7. Static IR drop must stay
 under 3% per rail with 6 mW for each 64x256, 2.5 mW for each 256x32 and 3 mW for each register
-file (64 mW for the macros), counted from our M9 pins.
+file (64 mW for the macros), counted from our M9 pins. With the SRAM clock gates the block draws
+78.6 mW on the workload at TT, and the grid drops 0.56% on VDD and 0.57% on VSS (release 1.1 run).
 
 Clocking
 --------
