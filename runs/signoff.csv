@@ -6,7 +6,7 @@ lilac_frm,bench_rx_latency_cycles,14.67
 lilac_frm,cell_area_um2,14455.3
 lilac_frm,core_area_um2,59928.4
 lilac_frm,die_area_um2,61012.8
-lilac_frm,excepted_endpoints,6514
+lilac_frm,excepted_endpoints,6520
 lilac_frm,exceptions,20
 lilac_frm,hold_slack_ns,0.0042
 lilac_frm,max_delays_ns,10.8889
