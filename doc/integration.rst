@@ -43,7 +43,7 @@ of every pin is in the abstract.
 
 .. pin table begin
 
-Coordinates are those of the routed layout of commit c67e03e, in um from the southwest corner
+Coordinates are those of the routed layout of commit 2527064, in um from the southwest corner
 of the die. The notch's horizontal edge lies at y = 110.970 from x = 0 to 121.014, and
 its vertical edge at x = 121.014 from y = 110.970 to 201.690. Every pin is 0.024 um
 wide and reaches 0.5 um into the block from its edge.
