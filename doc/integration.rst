@@ -9,7 +9,7 @@ register port, the resets, scan and ``core_clk`` are on the south edge. Every po
 is specified in the interface document (Lilac-FRM interface). These notes give what the chip
 around the block must provide and what it gets.
 
-Figures come from the routed layout of the release 1.1 run (a clean build of commit c67e03e),
+Figures come from the routed layout of the release 1.1 run (a clean build of commit 2527064),
 its extraction and its sign-off run (run record Release 1.1 run), unless they name another run.
 The hand-off views of these notes were made from that same database.
 
@@ -437,10 +437,10 @@ more setup slack than the netlist.
 Open items
 ----------
 
-* Release 1.1 is not signed off yet. Its release run failed sign-off's electrical check, on
-  322.9 ps of slew at four receive gate enable buffers against 320, and its record check, on one
-  stale figure of the record. The ECO change that mends the slew (commit 09d7d09) changes no
-  outline, pin or wire, and awaits a whole run. Release 1.0 (commit e02e100) is signed off.
+* Release 1.1 is signed off (``SIGNOFF PASS`` under the release bars, commit 2527064). Its
+  first release run, of commit c67e03e, failed on 322.9 ps of slew at four receive gate enable
+  buffers; the ECO stage's SLVT leaf buffers that mend it change no outline, pin or wire, and the
+  views of these notes come from the passing run's layout.
 * A top that times the transmit lanes through the timing model sees the window up to 29.5 ps
   tighter at SS (23.8 at TT, 20.5 at FF) than the netlist does, because the model cannot share the
   clock path of the launch flops and the forwarded clock. The transmit window should be judged on the netlist with

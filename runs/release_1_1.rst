@@ -1,57 +1,70 @@
 Release 1.1 run
 ===============
 
-One ``make release`` on a clean checkout of commit c67e03e, with an empty ``build/`` and an
+One ``make release`` on a clean checkout of commit 2527064, with an empty ``build/`` and an
 empty HOME and the locked set beside it: synthesis, the layout stages and the GDS in about
-14 minutes on 8 threads, then the whole sign-off run in both modes under its release bars at
-``-j 4``, then the project's own checks. ``make handoff``, ``make lane-doc`` and ``make
-pin-table`` ran on the same layout (``HANDOFF_BUILD`` naming that run's folder), as did ``make
-cell-kinds`` and the layout picture. The routed DEF of the run is byte for byte that of trial N,
-the layout on which the last flow change was judged (Release 1.1 recovery trials). The commits
-after c67e03e change documents, records and pictures only.
+10 minutes on 8 threads, then the whole sign-off run in both modes under its release bars at
+``-j 4`` (2 h 12 min, 7,933 s to its last check, the mutants), then the project's own checks
+(13 minutes), 2 h 36 min in all. ``make handoff``, ``make lane-doc`` and ``make pin-table``
+ran on the same layout (``HANDOFF_BUILD`` naming that run's folder, ``HANDOFF_COMMIT=2527064``),
+as did ``make cell-kinds`` and ``make floorplan-picture``.
+
+Commit 2527064 differs from the first release run's commit c67e03e (record Release 1.1, first
+release run) in two ways that reach the run: the ECO stage takes the six scan enable leaf
+buffers that drive receive gate enable buffers to SLVT (commit 09d7d09), and
+``runs/signoff.csv`` holds the excepted endpoints as sign-off counted them (6,520). The routed
+DEF of this run is byte for byte that of the layout on which the ECO change was judged, and
+differs from the first release run's only in those six cells' masters. The commits after
+2527064 change documents, records and pictures only.
 
 Verdict
 -------
 
-``SIGNOFF FAIL lilac_frm (not signed off): 27 passed; failed: electrical, record; not
-applicable: frozen, antenna, rebuilt, levels, faults``. Every check ran in both modes under the
-release bars, the lock against the locked set included. The sign-off run took 3 h 7 min
-(11,245 s to its last check, the mutants). Two checks failed:
+``SIGNOFF PASS lilac_frm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``. Every check ran in both modes under the release bars, the lock against the locked set
+and the record against ``runs/signoff.csv`` (20 of 20 figures) included. ``make release`` then
+ran the project's own checks, and every one passed at SS, TT and FF; make ended with status 0.
+The rows of ``signoff/pending`` name no check of this configuration (the three release 1.1
+targets listed under ``targets:``), so sign-off leaves them to the project.
 
-* electrical: four enable buffers of lane B's receive gates (``rx_b_gate_enable_0``, ``_6``,
-  ``_7`` and ``_8``) saw 320.2 to 322.9 ps of slew at SS against 320, in both modes. The flow's
-  extraction read about 200 ps there. The lane trees hang these buffers on the scan enable leaf
-  that held the FIFO entry's gate before the tree was built, and one such leaf,
-  ``scan_en_buffer_0_514``, also drives the lookup's output registers about 100 um away. Commit 09d7d09 takes the six leaf buffers
-  that drive such an enable buffer from RVT to SLVT in the ECO stage. ``signoff run --only
-  electrical`` on this layout mended so passed 13 of 13 items (worst signal slew 289.4 ps at
-  SS, at a hold buffer, and 230.8 ps at TT at ``rx_b_gate_enable_7/A``).
-* record: 19 of 20 figures agreed with ``runs/signoff.csv``. The excepted endpoints came to
-  6,520 against the 6,514 of release 1.0, which the record renewed for release 1.1 did not
-  include, and this figure allows 0.02 of difference.
+Not applicable, with sign-off's reasons: frozen (the configuration freezes nothing), antenna
+(the kit has no antenna rules), rebuilt (no rebuilt view is listed), levels (no macro is a
+hardened block), faults (no fault run is listed).
 
-Neither failure touches the function, the timing or the layout rules: slack passed 42 of 42
-items, drc, lvs, routing, ir, power, clocks (28 of 28), mutants and coverage passed.
-
-Excerpts of the run's report (item name, then its text; "..." marks a cut):
+Excerpts of the run's report (check, item, then its text; "..." marks a cut):
 
 .. code-block:: text
 
-   drop/VDD: 0.56 % (at most 3), 3.92 mV at u_lookup.g_table[2].u_table.u_macro (222.762, 22.272)
-   drop/VSS: 0.57314 % (at most 3), 4.01 mV at u_lookup.g_table[2].u_table.u_macro (222.762, 21.888)
-   total: 78.63 mW on the run test=workload, mode func, corner TT
-   output_setup/func/SS: 0.01089 ns (at least 0), u_tx_lane_b.side[10]$_DFF_P_/QN to tx_b_data[266]
-   hold/func/FF: 0.008523 ns (at least 0), u_unpacker.g_carry[1].held_data[107]$_DFF_P_/QN to u_aligner.chunk_data[369]$_DFF_P_/SI
-   port_skew/func/SS/core: 0.03101 ns (at most 0.044445), u_tx_lane_a.side[6]$_DFF_P_/CLK at 0.291, mean 0.26; ...
-   slew/func/TT: 37.239 ps (at most 60), u_rx_lane_a.g_entry[8].value[262]$_DFF_P_/CLK; 0 of 22041 pins over
-   slew/func/SS: 4 pins over; worst rx_b_gate_enable_7/A 0.3229 ns (at most 0.32), ...
-   rules: 0 violations
-   opens: 0 of 85388 signal nets open
-   all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside); ...
-   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); ...
-   excepted_endpoints: 6520, recorded as 6514 (within 0.02)
-   files: 0 of 46 locked files are missing or changed
-   SIGNOFF FAIL lilac_frm (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   lock files: 0 of 46 locked files are missing or changed
+   electrical slew/func/SS: 0 pins over; worst hold98910/Y 0.2894 ns (at most 0.32)
+   electrical slew/func/TT: 0 pins over; worst rx_b_gate_enable_7/A 0.2308 ns (at most 0.32)
+   electrical capacitance/func/SS: 0 pins over; worst rebuffer94438/Y 13.96 fF (at most 23.04)
+   slack output_setup/func/SS: 0.01089 ns (at least 0), u_tx_lane_b.side[10]$_DFF_P_/QN to tx_b_data[266]
+   slack hold/func/FF: 0.008523 ns (at least 0), u_unpacker.g_carry[1].held_data[107]$_DFF_P_/QN to u_aligner.chunk_data[369]$_DFF_P_/SI
+   slack hold/shift/FF: 0.008523 ns (at least 0), ... to u_aligner.chunk_data[369]$_DFF_P_/SI
+   clocks port_skew/func/SS/core: 0.03101 ns (at most 0.044445), u_tx_lane_a.side[6]$_DFF_P_/CLK at 0.291, mean 0.26; ...
+   clocks slew/func/TT: 37.239 ps (at most 60), u_rx_lane_a.g_entry[8].value[262]$_DFF_P_/CLK; 0 of 22041 pins over
+   power total: 78.63 mW on the run test=workload, mode func, corner TT
+   ir drop/VDD: 0.56 % (at most 3), 3.92 mV at u_lookup.g_table[2].u_table.u_macro (222.762, 22.272)
+   ir drop/VSS: 0.57314 % (at most 3), 4.01 mV at u_lookup.g_table[2].u_table.u_macro (222.762, 21.888)
+   routing opens: 0 of 85388 signal nets open
+   drc deck: ran 258 rules; ...   note: the deck ran on 131 of the die's 651 windows
+   mutants all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside); ...
+   mutants control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); ...
+   coverage branches: 98.73 % (at least 90), 311 of 315 covered; ...
+   record excepted_endpoints: 6520, recorded as 6520 (within 0.02)
+   record power_mw: 78.628, recorded as 78.56 (within 1.57)
+   SIGNOFF PASS lilac_frm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record
+----------
+
+The first release run failed its record check on one figure, the excepted endpoints (6,520
+counted against 6,514 recorded from an earlier trial). Commit 2527064 wrote sign-off's count of
+that run into ``runs/signoff.csv``. ``make record RECORD_ONLY=exceptions`` then ran on the
+layout of 2527064 (built from the same flow files, 1 h 19 min) and wrote a file equal to the
+committed one, byte for byte: ``figures: exceptions=20 excepted_endpoints=6520
+max_delays_ns=10.889 multicycles=-1``. This run's record check then passed 20 of 20 figures.
 
 Figures
 -------
@@ -61,7 +74,7 @@ Figures
 
    * - Item
      - Release 1.0 (e02e100)
-     - Release 1.1 run (c67e03e)
+     - Release 1.1 (this run, 2527064)
    * - Power on the workload at TT
      - 125.2 mW
      - 78.6 mW (64 mW stated SRAM power, 14.6 mW from the activity)
@@ -79,31 +92,32 @@ Figures
      - +9.2, +17.3, +8.5 ps
    * - Worst signal slew at SS (limit 320 ps)
      - 280.3 ps
-     - 322.9 ps, failed (289.4 ps after the ECO change of 09d7d09)
+     - 289.4 ps (322.9 ps in the first release run)
    * - Static drop, VDD and VSS
      - 1.27%, 1.21%
      - 0.56%, 0.57%
    * - Global route after repair
      - 615 tracks over
-     - 23 tracks over
+     - 23 tracks over (22 edges)
    * - Router's own checker
      - 2,184 markers
      - none
 
-Cell counts are from ``make cell-kinds`` and the overflow from the flow's global route. The
-slacks are the worst of both modes.
+Cell counts are from ``make cell-kinds`` on this run's database, the overflow from the flow's
+congestion report after repair, and the rest from sign-off. The slacks are the worst of both
+modes. Against the first release run, the worst slew fell from 322.9 to 289.4 ps at SS, six
+cells more are SLVT, and the power rose by 0.14 uW (the six buffers' leakage); every other figure
+of sign-off's report is the same.
 
 Own checks
 ----------
-
-The same ``make release`` ran the project's checks on the routed layout after sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Release 1.0 (e02e100)
-     - Release 1.1 run (c67e03e)
+     - Release 1.1 (this run, 2527064)
    * - Lane report, receive insertion at SS (A / B)
      - 127.2 / 135.7 ps
      - 139.7 / 131.9 ps
@@ -124,7 +138,7 @@ The same ``make release`` ran the project's checks on the routed layout after si
      - -12.5 / +4.4 ps
    * - SLVT share
      - 2.74%
-     - 2.84%
+     - 2.85% of cells (2,329), 2.17% of cell area
    * - Outline, utilization at floorplan and routed
      - 52.06%, 58.59%
      - 52.14%, 59.03%
@@ -144,18 +158,19 @@ Hand-off
 --------
 
 ``make handoff`` built the GDS, the LEF abstract, the netlist with scan, the SPEF and a timing
-model per corner, and the SDC of both modes. The model check passed at every corner. Of 4,568
-setup and hold arcs at each corner, all but those of the transmit data pins agree with the
-routed netlist and its SPEF within 0.77 ps at SS, 0.48 ps at TT and 0.40 ps at FF. The models
-are pessimistic at the transmit data pins by 27.9 to 29.5 ps at SS, 22.1 to 23.8 ps at TT and
-18.7 to 20.5 ps at FF (15 to 23 ps in release 1.0), since the clock-to-output and the
-forwarded-clock arcs each carry the derates over the shared part of the core tree. ``make
-lane-doc`` found no miss at any corner, and ``make check-pin-table`` found the pin table, the
-pin order and the routed pins in agreement (no pin moved since release 1.0).
+model per corner (one session a corner), and the SDC of both modes, from this run's layout. The
+model check passed at every corner: of 4,568 setup and hold arcs at each corner, all but those
+of the transmit data pins agree with the routed netlist and its SPEF within 0.77 ps at SS,
+0.48 ps at TT and 0.40 ps at FF; the models are pessimistic at the transmit data pins by 27.9
+to 29.5 ps at SS, 22.1 to 23.8 ps at TT and 18.7 to 20.5 ps at FF. ``make lane-doc`` found no
+miss at any corner and ``make check-pin-table`` agreed with the routed pins; both documents
+changed only in the commit they name. ``make cell-kinds`` passed (81,833 placed cells, 5,595
+hold buffers), and ``make floorplan-picture`` drew a picture equal to the committed one.
 
 What was not checked
 --------------------
 
-* The ECO change of commit 09d7d09 was judged by ``signoff run --only electrical`` on this
-  layout mended so, not by a whole run, which is still to come.
-* Release 1.1's cells and overflow targets stay missed (Release 1.1 recovery trials).
+* Release 1.1's cells, overflow and margin targets stay missed after three attempts each
+  (record Release 1.1 recovery trials, ``signoff/pending``).
+* Sign-off's DRC deck ran on 131 of the die's 651 windows, as the check draws them.
+* Power and IR drop rest on the SRAMs' stated powers and Liberty pin energies (black boxes).

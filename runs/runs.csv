@@ -31,5 +31,7 @@ trial_k3_hold_reserve_10,routed,flow,0.0108,0.0,0.0108,27,0,28879.6,81797
 synthesis_area_goal,synthesis,synthesis,,,,,,25163.2,65439
 trial_m_sram_trim_delay_cells,routed,flow,0.0115,0.0,0.0109,51,0,28900.7,81990
 trial_n_sram_gate_at_pin,routed,flow,0.011,0.0,0.011,23,0,28897.6,81833
-release_1_1,routed,sign-off (whole run with the release bars),0.0109,,0.0085,23,0,28897.6,81833
+release_1_1_first,routed,sign-off (whole run with the release bars; failed electrical and record),0.0109,,0.0085,23,0,28897.6,81833
 release_1_1_eco_electrical,routed,sign-off (electrical) on the release layout with the ECO change,,,,23,,,81833
+record_exceptions,routed,sign-off (exceptions with --record) on the layout of 2527064,,,,23,,,81833
+release_1_1,routed,sign-off (whole run with the release bars; SIGNOFF PASS),0.0109,,0.0085,23,0,28897.6,81833
