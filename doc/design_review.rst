@@ -191,15 +191,23 @@ model's counterexamples, which the ``counterexamples`` run replays.
      - ``tb/unit/frm_rx_lane_tb.sv`` run with ``+phase_a=0 +phase_b=0`` (receive edges on core
        edges), full rate at lane skews of -3 to +3 cycles
    * - DR-25
-     - minor
+     - serious
      - At W = 7 the workload lost one cycle in 48 flits (4.021 cycles per flit). After a split
        with a one-slot remainder, a buffered chunk holding one long header left two slots in the
        window. A chunk of c slots after a remainder of r keeps the output busy only if
-       W - 8 + r + c >= 4, which W = 8 still misses for r = 1 and c = 2.
-     - Open. W = 8 gives 4.000 on the workload. Only W = 10 and larger meet the rule for every
-       mix, at about 2,000 cells a slot (specification, section Throughput).
+       W - 8 + r + c >= 4, which W = 8 still misses for r = 1 and c = 2. The DR-25 mix itself
+       cannot fill the buffer at line rate, but the host flit S S - - / - - - - / L S S S /
+       L L L L (S short, L long headers) can. At one host chunk per cycle it meets r = 1 and
+       c = 2 behind a growing backlog and runs at 5.00 cycles per PBR flit, so a full buffer
+       holds the link at four fifths of line rate.
+     - Open. W = 8 gives 4.000 on the workload, but 8,601 of the 923,521 one-flit mixes fill the
+       buffer at line rate with the window below the rate (up to 5.20 cycles per flit). Each
+       holds a host chunk with no occupied slot. At W = 10 the split case is gone, but 2,962
+       mixes still lose cycles after the empty chunk that closes a flit. The window needs a
+       functional change (specification, section Throughput).
      - ``workload`` (``fwd_cycles_per_flit``); the last phase of ``directed`` repeats the mix
-       and reads 6.000 cycles per PBR flit (``fwd_cycles_per_flit_short_chunks``)
+       and reads 6.000 cycles per PBR flit (``fwd_cycles_per_flit_short_chunks``);
+       ``model/throughput.py`` (line rate, every one-flit mix)
    * - DR-26
      - minor
      - Each SRAM clock pin draws 1.345 pJ on every clock edge whether its enable is asserted or

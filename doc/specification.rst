@@ -621,7 +621,108 @@ At W = 7 the workload has a split with a one-slot remainder followed by a buffer
 a single long header (c = 2). That leaves two slots in the window, so one cycle sends nothing. At
 W = 8 the workload never meets a failing case, but a mix can, for instance r = 1 and c = 2. Since
 r and c are at least 1, only W = 10 and larger meet the condition for every r and c. The design
-keeps W = 8 and record this as an open weakness (design review, DR-25).
+keeps W = 8 and records this as an open weakness (design review, DR-25).
+
+Line rate at W = 8
+~~~~~~~~~~~~~~~~~~
+
+The bench reads 6.000 cycles per PBR flit on the DR-25 mix, but only from a buffer that it first
+fills by holding back crossbar credits. That mix cannot fill the buffer at line rate. Its host
+chunks (two long and two short headers, one long header, then an empty chunk) give two buffered
+chunks every three cycles. The window also takes three cycles for them, so the backlog stays
+where it is and the output keeps up with the lanes.
+
+A lost cycle costs rate only if the backlog grows while the lanes deliver one host chunk per
+cycle. We checked this with ``model/throughput.py``, which also checks every figure below. It
+runs the unpacker, the forward buffer, the lookup stage, widen and the window cycle by cycle as
+the RTL does. The lanes deliver one host chunk per cycle from an empty pipe, and the crossbar
+always has credits. The search takes every mix that repeats one host flit. Each host chunk holds
+0 to 4 occupied slots in any order, and each slot is either a long header (REQ, RWD or SNP) or a
+slot that widens to one (a short header or a data slot). That is 923,521 mixes. The search is a
+bound. Longer periods and mixes that start behind other traffic are not covered.
+
+.. list-table:: One-flit mixes at line rate, W = 8
+   :header-rows: 1
+
+   * - Outcome
+     - Mixes
+     - Cycles per PBR flit
+   * - The buffer does not fill
+     - 221,405
+     - set by the lanes
+   * - The buffer fills and the window sends every cycle
+     - 693,515
+     - 4.00
+   * - The buffer fills and the window loses cycles
+     - 8,601
+     - 4.10 to 5.20
+
+So some mixes do fill the buffer at line rate with the window below the rate. In the middle row
+the widened slots simply exceed four per cycle, and the output is the limit as intended. Every mix
+in the last row has at least one host chunk with no occupied slot. Such a chunk makes the unpacker
+pass a short chunk on, or write the empty chunk that closes a flit. In 4,248 of the 8,601 mixes
+only the short chunks cause the loss, and in the other 4,353 the unpacker also writes an empty
+chunk that closes a flit.
+
+The plainest case is this host flit, with S a short header and L a long one:
+
+   S S - -   - - - -   L S S S   L L L L
+
+It gives buffered chunks of 2, 5 and 8 PBR slots, 15 slots per flit, which the output could
+carry at full rate. Behind a backlog the window settles into this cycle.
+
+.. list-table:: Host flit S S - - / - - - - / L S S S / L L L L behind a backlog, W = 8
+   :header-rows: 1
+
+   * - Cycle
+     - Fill before
+     - Enters
+     - Sent
+     - Fill after
+   * - 1
+     - 5
+     - 7 of 8
+     - yes
+     - 8
+   * - 2
+     - 8
+     - 1 (rest)
+     - yes
+     - 5
+   * - 3
+     - 5
+     - 2
+     - yes
+     - 3
+   * - 4
+     - 3
+     - pad, then 4 of 5
+     - no
+     - 8
+   * - 5
+     - 8
+     - 1 (rest)
+     - yes
+     - 5
+
+Cycle 3 is the failing case of DR-25 with r = 1 and c = 2. The pad in cycle 4 is the last slot
+of a flit, where a long header would otherwise start. The window sends four chunks in five cycles
+(5.00 cycles per PBR flit) while the lanes deliver a flit every four, so the backlog grows by one
+flit every 20 cycles. Once the 32 granted flits are in the buffer, the credits hold the link at
+four fifths of line rate, and the loss lasts as long as the mix does. Because every flit of this
+mix ends with nothing carried, gaps between flits do not change its buffered chunks.
+
+The slowest mix found is L S S L / L L S L / - - - - / - - - - at 5.20 cycles per PBR flit. Its
+last chunk writes the empty chunk that closes the flit. Widen drops that chunk, so its register
+is empty for one cycle and the window places nothing. When the window then holds fewer than four
+slots, the next cycle sends nothing.
+
+The same search at W = 10 still finds 2,962 mixes that fill the buffer at 4.08 to 5.00 cycles per
+PBR flit. Every one of them writes an empty chunk that closes a flit, and none loses by short chunks
+alone. A larger window therefore removes the split case but not the empty chunk.
+
+The window at W = 8 cannot hold the rate on every legal mix at line rate, and it needs a
+functional change (DR-25). The bench has no line-rate case for these mixes.
 
 Sizing
 ------
