@@ -126,6 +126,7 @@ HANDOFF_BUILD ?= $(BUILD)
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 platform_corner = $(patsubst $(1):%,%,$(filter $(1):%,SS:slow TT:typical FF:fast))
 
@@ -133,9 +134,9 @@ platform_corner = $(patsubst $(1):%,%,$(filter $(1):%,SS:slow TT:typical FF:fast
 check_commit = if [ "$(HANDOFF_BUILD)" != "$(BUILD)" ] && [ "$(origin HANDOFF_COMMIT)" = file ]; then \
   echo "HANDOFF_COMMIT must name the commit that built $(HANDOFF_BUILD)"; exit 1; fi
 
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_$(mode)_%.lib))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-  $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc) $(HANDOFF_MODELS) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
 HANDOFF_INPUTS := $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.spef flow/handoff.tcl $(LAYOUT_COMMON)
 
 handoff_run = mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LOGS); \
@@ -144,17 +145,23 @@ handoff_run = mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LOGS); \
   $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(LOGS)/$(2).log 2>&1 \
   || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/$(TOP)_model.sdc &: \
+$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/$(TOP)_func_model.sdc &: \
     $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
 	$(call handoff_run,VIEW=constraints MODE=func SDC_FILE=$(FUNC_SDC),handoff_func)
 
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
+$(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_WORK)/$(TOP)_shift_model.sdc &: $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
 	$(call handoff_run,VIEW=constraints MODE=shift SDC_FILE=constraints/$(TOP)_shift.sdc,handoff_shift)
 
-# One session a corner, so that each model holds its own corner's clock
-# latency.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_model.sdc $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
-	$(call handoff_run,VIEW=model CORNERS=$(call platform_corner,$*) MODEL_NAME=$(TOP)_$*,handoff_$*)
+# One session a mode and corner, so that each model holds its own corner's
+# clock latency.
+handoff_model = $(call handoff_run,VIEW=model MODE=$(1) CORNERS=$(call platform_corner,$*) \
+  MODEL_NAME=$(TOP)_$(1)_$*,handoff_$(1)_$*)
+
+$(HANDOFF_DIR)/$(TOP)_func_%.lib: $(HANDOFF_WORK)/$(TOP)_func_model.sdc $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
+	$(call handoff_model,func)
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_WORK)/$(TOP)_shift_model.sdc $(HANDOFF_INPUTS) | $(MENDED_LIBERTY)
+	$(call handoff_model,shift)
 
 # The kit has one set of extraction rules, so every corner's SPEF is the
 # same extraction.
@@ -172,31 +179,43 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_BUILD)/final.gds
 
 # MODEL CHECK
 # Each timing model is timed under a plain top and compared, port by port,
-# with the routed netlist and its extraction at the same corner.
+# with the routed netlist and its extraction in the same mode and corner.
+# The report fails when a mode or corner has no model or no check.
 MODEL_CHECK := $(BUILD)/model_check
 model_check_run = mkdir -p $(MODEL_CHECK) $(LOGS); \
-  SIDE=$(1) CORNERS=$(call platform_corner,$*) NETLIST_FILE=$(HANDOFF_BUILD)/final.v \
-  SPEF_FILE=$(HANDOFF_BUILD)/final.spef MODEL_FILE=$(HANDOFF_DIR)/$(TOP)_$*.lib \
-  ABSTRACT_FILE=$(HANDOFF_DIR)/$(TOP).lef MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_model.sdc \
+  SIDE=$(1) MODE=$(2) CORNERS=$(call platform_corner,$*) NETLIST_FILE=$(HANDOFF_BUILD)/final.v \
+  SPEF_FILE=$(HANDOFF_BUILD)/final.spef MODEL_FILE=$(HANDOFF_DIR)/$(TOP)_$(2)_$*.lib \
+  ABSTRACT_FILE=$(HANDOFF_DIR)/$(TOP).lef MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_$(2)_model.sdc \
   WORK_DIR=$(MODEL_CHECK) OUTPUT_FILE=$@ THREADS=$(PNR_THREADS) LIBERTY_DIR=$(LIBERTY_DIR) \
-  $(PNR) $(PNR_FLAGS) scripts/model_check.tcl > $(LOGS)/model_check_$*_$(1).log 2>&1 \
-  || { tail -n 20 $(LOGS)/model_check_$*_$(1).log; exit 1; }
+  $(PNR) $(PNR_FLAGS) scripts/model_check.tcl > $(LOGS)/model_check_$(2)_$*_$(1).log 2>&1 \
+  || { tail -n 20 $(LOGS)/model_check_$(2)_$*_$(1).log; exit 1; }
 
-$(MODEL_CHECK)/%.flat.txt: $(HANDOFF_BUILD)/final.v $(HANDOFF_BUILD)/final.spef $(HANDOFF_WORK)/$(TOP)_model.sdc \
-    scripts/model_check.tcl | $(MENDED_LIBERTY)
-	$(call model_check_run,flat)
+FLAT_CHECK_INPUTS := $(HANDOFF_BUILD)/final.v $(HANDOFF_BUILD)/final.spef scripts/model_check.tcl
+MODEL_CHECK_INPUTS := $(HANDOFF_DIR)/$(TOP).lef scripts/model_check.tcl
 
-$(MODEL_CHECK)/%.model.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/$(TOP)_model.sdc \
-    scripts/model_check.tcl | $(MENDED_LIBERTY)
-	$(call model_check_run,model)
+$(MODEL_CHECK)/func_%.flat.txt: $(FLAT_CHECK_INPUTS) $(HANDOFF_WORK)/$(TOP)_func_model.sdc | $(MENDED_LIBERTY)
+	$(call model_check_run,flat,func)
+
+$(MODEL_CHECK)/func_%.model.txt: $(MODEL_CHECK_INPUTS) $(HANDOFF_DIR)/$(TOP)_func_%.lib $(HANDOFF_WORK)/$(TOP)_func_model.sdc \
+    | $(MENDED_LIBERTY)
+	$(call model_check_run,model,func)
+
+$(MODEL_CHECK)/shift_%.flat.txt: $(FLAT_CHECK_INPUTS) $(HANDOFF_WORK)/$(TOP)_shift_model.sdc | $(MENDED_LIBERTY)
+	$(call model_check_run,flat,shift)
+
+$(MODEL_CHECK)/shift_%.model.txt: $(MODEL_CHECK_INPUTS) $(HANDOFF_DIR)/$(TOP)_shift_%.lib $(HANDOFF_WORK)/$(TOP)_shift_model.sdc \
+    | $(MENDED_LIBERTY)
+	$(call model_check_run,model,shift)
+
+MODEL_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
 
 .PHONY: handoff handoff-check lane-doc pin-table check-pin-table
 handoff: $(HANDOFF_VIEWS) handoff-check
 
-handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/$(corner).flat.txt $(MODEL_CHECK)/$(corner).model.txt)
+handoff-check: $(MODEL_CHECKS:%=$(MODEL_CHECK)/%.flat.txt) $(MODEL_CHECKS:%=$(MODEL_CHECK)/%.model.txt)
 	@mkdir -p $(REPORTS)
-	python3 scripts/model_check.py --report $(REPORTS)/model_check.rpt \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(MODEL_CHECK)/$(corner).flat.txt:$(MODEL_CHECK)/$(corner).model.txt)
+	python3 scripts/model_check.py --report $(REPORTS)/model_check.rpt --handoff $(HANDOFF_DIR) \
+	  $(foreach check,$(MODEL_CHECKS),$(subst _,:,$(check)):$(MODEL_CHECK)/$(check).flat.txt:$(MODEL_CHECK)/$(check).model.txt)
 
 # LANE REPORT
 # doc/lane_report.rst is generated from the lane figures at every corner and

@@ -380,8 +380,10 @@ Hand-off views
      - the abstract: the L's bounding box, signal pins on M5 along the horizontal edges (receive
        lanes, south edge) and on M4 along the vertical ones (transmit lanes, crossbar), supply pins
        on M9, obstructions over the L from the wells to M8
-   * - ``lilac_frm_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - a timing model per corner (SS 0.63 V 100 C, TT, FF), of the functional mode
+   * - ``lilac_frm_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - a timing model of the functional mode per corner (SS 0.63 V 100 C, TT, FF)
+   * - ``lilac_frm_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - a timing model of the scan shift mode per corner
    * - ``lilac_frm.v``
      - the routed netlist with its scan chains stitched
    * - ``lilac_frm_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -393,46 +395,108 @@ Hand-off views
 
 Each timing model is written in a session with its corner alone loaded, because with several
 corners the fast model takes the slow corner's clock-to-output and hides hold at the top. The
-models are written from the functional constraints without ``set_driving_cell``, which would
+models are written from each mode's constraints without ``set_driving_cell``, which would
 otherwise be counted into every arc. The port delays of the crossbar, register and scan ports
 name a register inside the block (``-reference_pin``), so the SDC files are read with the
 netlist, not with a timing model.
 
-The setup and hold arcs of the models carry our 5% derates inside. Their delay arcs
-(clock-to-output and the forwarded clocks) do not, and take the top's derates like any cell.
+The setup and hold arcs of the models carry our 5% derates inside. Their delay arcs (clock-to-output
+and the forwarded clocks) do not, and take the top's derates like any cell. Each delay arc has an
+early and a late table.
 
 Model check
 ~~~~~~~~~~~
 
-``make handoff-check`` times each model under a plain top and the routed netlist with its
-extraction at the same corner, with every port at zero delay against its clock and the same
-derates on both, and compares the worst setup and hold slack at every port. A model that shows
-more slack than the netlist by over 2 ps fails the check, and one with less is listed. On the
-views of the release 1.1 run all three models passed. Of 4,568 setup and hold arcs at each
-corner, all but those of the transmit data pins agree within 0.77 ps at SS, 0.48 ps at TT and
-0.40 ps at FF, and the transmit pins differ as follows.
+``make handoff-check`` times each model under a plain top, and the routed netlist with its
+extraction, in the same mode and at the same corner. Every port is at zero delay against its
+clock, both sides take the same derates, and the worst setup and hold slack at every port and the
+arrival of the forwarded clocks are compared. In the shift mode every clock runs at 10 ns,
+``scan_en`` and ``test_mode`` are held at 1, and the transmit pins are timed against core, as in
+the shift constraints. A model that shows more slack than the netlist by over 2 ps fails the
+check, and one with less is listed. The check also fails when a mode or corner has no model or
+no check, when a slack file was written for another mode, corner or model, or when no arc was
+compared.
+
+On the views that ``make handoff`` built from the layout of commit 2527064, all six models
+passed. The transmit data pins of the functional models are the only arcs outside 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Arcs compared
+     - Largest difference, other arcs
+     - Transmit data pins (540), model less netlist
+   * - func
+     - SS
+     - 4,568
+     - 0.77 ps
+     - -29.5 to -27.9 ps
+   * - func
+     - TT
+     - 4,568
+     - 0.48 ps
+     - -23.8 to -22.1 ps
+   * - func
+     - FF
+     - 4,568
+     - 0.40 ps
+     - -20.5 to -18.7 ps
+   * - shift
+     - SS
+     - 4,568
+     - 0.77 ps
+     - within 2 ps
+   * - shift
+     - TT
+     - 4,568
+     - 0.48 ps
+     - within 2 ps
+   * - shift
+     - FF
+     - 4,568
+     - 0.44 ps
+     - within 2 ps
+
+The functional model is pessimistic at the transmit data pins by the clock reconvergence
+pessimism of the lane's shared clock path. A lane's launch flops and its forwarded clock share
+the core tree from ``core_clk`` down to the lane's branch buffer (``tx_a_branch``,
+``tx_b_branch``). The netlist's timing gives back the early and late spread of that shared part,
+and the model's difference matches it within 0.5 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Ports
-     - Model less netlist, setup and hold
+     - Credit on ``tx_a``
+     - Credit on ``tx_b``
    * - SS
-     - ``tx_a_data``, ``tx_b_data`` (540)
-     - -29.5 to -27.9 ps
+     - 29.2 ps
+     - 27.8 ps
    * - TT
-     - ``tx_a_data``, ``tx_b_data`` (540)
-     - -23.8 to -22.1 ps
+     - 23.4 ps
+     - 21.8 ps
    * - FF
-     - ``tx_a_data``, ``tx_b_data`` (540)
-     - -20.5 to -18.7 ps
+     - 20.1 ps
+     - 18.6 ps
 
-The model is pessimistic there because its clock-to-output arc and its forwarded-clock arc each
-carry the derates over the whole shared part of the core tree, which the netlist's timing takes
-back as common path. The unread inputs and the tied transmit pins have no arc on either side.
-The check was seen to fail on a model written without the extraction, which showed up to 434 ps
-more setup slack than the netlist.
+In the model the shared part lies inside both the clock-to-output arcs and the forwarded-clock
+arc, whose only common point is ``core_clk``, so the top cannot take it back. On lane A at SS,
+11.0 ps of the credit is the timer's own early and late spread over the shared tree and 18.2 ps
+comes from the 5% derates that the top applies to both arcs. We tried giving the credit back in
+the transmit data arcs, with the late tables lowered and the early ones raised. It does not fit,
+because the timer keeps an arc's early time at or below its late time, and the two tables of an
+arc lie only about 23 ps apart at SS. The tables crossed and the pins came out 32 to 41 ps
+pessimistic at SS. In shift mode the transmit pins are timed against core, which shares nothing
+with them inside the block, so the shift models agree there.
+
+The unread inputs and the tied transmit pins have no arc on either side. The check was seen to
+fail on a tampered model: with the late clock-to-output tables of ``xbo_data[0]`` in the
+functional SS model lowered by 30 ps, it found that port 17.4 ps optimistic in setup and ended in
+MISS. It also failed with the shift TT model removed and with a TT slack file given as SS. In an
+earlier run it failed on a model written without the extraction, which showed up to 434 ps more
+setup slack than the netlist.
 
 Open items
 ----------
@@ -441,9 +505,8 @@ Open items
   first release run, of commit c67e03e, failed on 322.9 ps of slew at four receive gate enable
   buffers; the ECO stage's SLVT leaf buffers that mend it change no outline, pin or wire, and the
   views of these notes come from the passing run's layout.
-* A top that times the transmit lanes through the timing model sees the window up to 29.5 ps
-  tighter at SS (23.8 at TT, 20.5 at FF) than the netlist does, because the model cannot share the
-  clock path of the launch flops and the forwarded clock. The transmit window should be judged on the netlist with
-  its SPEF, or taken from the lane report.
-* The timing models cover the functional mode only. Shift timing at the top needs the netlist.
+* A top that times the transmit lanes through the functional timing model sees the window up to
+  29.5 ps tighter at SS (23.8 at TT, 20.5 at FF) than the netlist does, because the model cannot
+  share the clock path of the launch flops and the forwarded clock (section Model check). The
+  transmit window should be judged on the netlist with its SPEF, or taken from the lane report.
 * The link-layer rules above await the confirmation of the link layer's owner.

@@ -142,8 +142,9 @@ read_spef $results/final.spef
 # CONSTRAINTS AND ABSTRACT
 # Each mode's constraints are written as the timer holds them once the tree is
 # built, so every port delay keeps its reference register.
+set mode $::env(MODE)
+set model_sdc $work/lilac_frm_${mode}_model.sdc
 if {$view eq "constraints"} {
-  set mode $::env(MODE)
   set ::clock_tree_built 1
   read_checked_sdc $::env(SDC_FILE)
   write_sdc -digits 4 $handoff/lilac_frm_$mode.sdc
@@ -152,16 +153,17 @@ if {$view eq "constraints"} {
 
   # The timing models are written from a copy without the ports' driving
   # cell, which would otherwise be counted into every arc.
-  if {$mode eq "func"} {
-    set source [open $handoff/lilac_frm_func.sdc]
-    set target [open $work/lilac_frm_model.sdc w]
-    while {[gets $source line] >= 0} {
-      if {![string match "set_driving_cell*" $line]} {
-        puts $target $line
-      }
+  set source [open $handoff/lilac_frm_$mode.sdc]
+  set target [open $model_sdc w]
+  while {[gets $source line] >= 0} {
+    if {![string match "set_driving_cell*" $line]} {
+      puts $target $line
     }
-    close $source
-    close $target
+  }
+  close $source
+  close $target
+
+  if {$mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $handoff/lilac_frm.lef
     shape_obstructions $handoff/lilac_frm.lef
   }
@@ -176,6 +178,6 @@ if {$view eq "model"} {
   }
   set corner [lindex $corners 0]
   set name $::env(MODEL_NAME)
-  read_sdc $work/lilac_frm_model.sdc
+  read_sdc $model_sdc
   write_timing_model -corner $corner -library_name $name -cell_name lilac_frm $handoff/$name.lib
 }

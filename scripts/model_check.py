@@ -1,19 +1,40 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 
 
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
+PLATFORM_CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+
+
 def read_slacks(path):
+    header = {}
     values = {}
     with open(path) as source:
         for line in source:
-            if line.startswith("#") or not line.strip():
+            if line.startswith("#"):
+                words = line[1:].split()
+                header.update(zip(words[::2], words[1::2]))
+                continue
+            if not line.strip():
                 continue
             port, setup, hold = line.split()
             values[port] = (setup, hold)
-    return values
+    return header, values
+
+
+def check_header(path, header, side, mode, corner):
+    """Refuse a slack file that another side, mode or corner wrote."""
+    expected = {"side": side, "mode": mode, "corner": PLATFORM_CORNERS[corner]}
+    for key, value in expected.items():
+        if header.get(key) != value:
+            raise ValueError(f"{path} has {key} {header.get(key, 'missing')}, not {value}")
+    if side == "model" and header.get("library") != f"lilac_frm_{mode}_{corner}":
+        raise ValueError(f"{path} timed library {header.get('library', 'missing')}, not lilac_frm_{mode}_{corner}")
 
 
 def number(text):
@@ -24,11 +45,14 @@ def group_of(port):
     return re.sub(r"\[\d+\]", "", port)
 
 
-def compare(corner, flat_path, model_path, tolerance):
-    """Return report lines and the count of faults for one corner."""
-    flat = read_slacks(flat_path)
-    model = read_slacks(model_path)
-    lines = [f"corner {corner}"]
+def compare(mode, corner, flat_path, model_path, tolerance):
+    """Return report lines and the count of faults for one mode and corner."""
+    flat_header, flat = read_slacks(flat_path)
+    model_header, model = read_slacks(model_path)
+    check_header(flat_path, flat_header, "flat", mode, corner)
+    check_header(model_path, model_header, "model", mode, corner)
+    name = f"{mode} {corner}"
+    lines = [name]
     faults = 0
 
     missing = sorted(set(flat) ^ set(model))
@@ -60,6 +84,9 @@ def compare(corner, flat_path, model_path, tolerance):
             differences[key].append((difference, port))
 
     lines.append(f"  arcs compared {compared}, largest difference within {tolerance:.1f} ps: {largest:.2f} ps")
+    if compared == 0:
+        lines.append("  fault: no arc was compared")
+        faults += 1
 
     # A model that shows more slack than the flat netlist hides a miss at the
     # top, so that is a fault. Less slack is listed only.
@@ -86,7 +113,7 @@ def compare(corner, flat_path, model_path, tolerance):
                      f" such as {entries[0][0]}: fault")
         faults += len(entries)
 
-    lines.append(f"corner {corner}: {'MISS' if faults else 'pass'}")
+    lines.append(f"{name}: {'MISS' if faults else 'pass'}")
     return lines, faults
 
 
@@ -94,18 +121,36 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--tolerance", type=float, default=2.0)
-    parser.add_argument("corners", nargs="+", help="CORNER:FLAT_FILE:MODEL_FILE")
+    parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
+    parser.add_argument("checks", nargs="+", help="MODE:CORNER:FLAT_FILE:MODEL_FILE")
     arguments = parser.parse_args()
 
     lines = []
     total = 0
-    for entry in arguments.corners:
-        corner, flat_path, model_path = entry.split(":")
+
+    # Every mode must have a model at every corner, and each one a check.
+    entries = {}
+    for entry in arguments.checks:
+        mode, corner, flat_path, model_path = entry.split(":")
+        entries[(mode, corner)] = (flat_path, model_path)
+    for mode in MODES:
+        for corner in CORNERS:
+            model_file = os.path.join(arguments.handoff, f"lilac_frm_{mode}_{corner}.lib")
+            if not os.path.isfile(model_file) or os.path.getsize(model_file) == 0:
+                lines.append(f"{mode} {corner}: fault: the model {model_file} is missing")
+                total += 1
+            if (mode, corner) not in entries:
+                lines.append(f"{mode} {corner}: fault: no check was run")
+                total += 1
+    if total:
+        lines.append("")
+
+    for (mode, corner), (flat_path, model_path) in entries.items():
         try:
-            corner_lines, faults = compare(corner, flat_path, model_path, arguments.tolerance)
-        except (OSError, ValueError) as error:
-            corner_lines, faults = [f"corner {corner}: could not compare ({error})"], 1
-        lines += corner_lines + [""]
+            check_lines, faults = compare(mode, corner, flat_path, model_path, arguments.tolerance)
+        except (OSError, ValueError, KeyError) as error:
+            check_lines, faults = [f"{mode} {corner}: could not compare ({error})"], 1
+        lines += check_lines + [""]
         total += faults
 
     lines.append(f"model_check: {'MISS' if total else 'pass'}")

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
 set side $::env(SIDE)
+set mode $::env(MODE)
 set corner $::env(CORNERS)
 read_lef $tech_lef
 read_corners
@@ -18,6 +19,10 @@ if {$side eq "flat"} {
 } else {
   read_lef $::env(ABSTRACT_FILE)
   read_liberty -corner $corner $::env(MODEL_FILE)
+  set source [open $::env(MODEL_FILE)]
+  set library ""
+  regexp -line {^library \((\S+)\)} [read $source 1000] -> library
+  close $source
   set buses [dict create]
   foreach pin [get_lib_pins */lilac_frm/*] {
     set name [get_name $pin]
@@ -33,7 +38,7 @@ if {$side eq "flat"} {
     }
   }
   set ports [lsort [dict keys $buses]]
-  set wrapper [file join $::env(WORK_DIR) model_top_$corner.v]
+  set wrapper [file join $::env(WORK_DIR) model_top_${mode}_$corner.v]
   set text [open $wrapper w]
   puts $text "module model_top ([join $ports {, }]);"
   foreach port $ports {
@@ -56,8 +61,16 @@ if {$side eq "flat"} {
 # Both sides get the same plain constraints: every port at zero delay against
 # its interface clock, no driving cell and no uncertainty, so a slack at a
 # port is the block's own arc. Both also take the derates of the constraints
-# that the model was written from, as a top applies them to every cell.
-set period 888.9
+# that the model was written from, as a top applies them to every cell. Shift
+# runs every clock at 10 ns and times the transmit pins against core, as the
+# shift constraints do.
+if {$mode eq "func"} {
+  set period 888.9
+  set test_value 0
+} else {
+  set period 10000
+  set test_value 1
+}
 create_clock -name core -period $period [get_ports core_clk]
 create_clock -name rx_a -period $period [get_ports rx_a_clk]
 create_clock -name rx_b -period $period [get_ports rx_b_clk]
@@ -66,8 +79,8 @@ create_generated_clock -name tx_a -source [get_ports core_clk] -divide_by 1 [get
 create_generated_clock -name tx_b -source [get_ports core_clk] -divide_by 1 [get_ports tx_b_clk]
 set_propagated_clock [all_clocks]
 
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $test_value [get_ports test_mode]
 set_load 5 [all_outputs]
 
 set source [open $::env(MODEL_SDC)]
@@ -87,8 +100,11 @@ set groups {
   core {xbo_credit xbo_ready xbi_valid xbi_data* xbi_side* xbo_valid xbo_data* xbo_side*
         xbi_credit xbi_ready core_rst_n scan_in* scan_out*}
   mgmt {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* mgmt_rst_n}
-  tx_a {tx_a_data*}
-  tx_b {tx_b_data*}
+}
+if {$mode eq "func"} {
+  lappend groups tx_a tx_a_data* tx_b tx_b_data*
+} else {
+  dict lappend groups core tx_a_data* tx_b_data*
 }
 foreach {clock patterns} $groups {
   foreach port [get_ports $patterns] {
@@ -123,7 +139,10 @@ proc clock_arrival {port edge side} {
 }
 
 set output [open $::env(OUTPUT_FILE) w]
-puts $output "# side $side corner $corner"
+puts $output "# side $side mode $mode corner $corner"
+if {$side eq "model"} {
+  puts $output "# library $library"
+}
 foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
   if {$port in {core_clk rx_a_clk rx_b_clk mgmt_clk tx_a_clk tx_b_clk}} {
     continue
