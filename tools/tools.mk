@@ -62,7 +62,11 @@ EQ_NETLIST ?= $(PLACED_NETLIST)
 EQ_DIR := $(BUILD)/equivalence
 REFERENCE := $(BUILD)/reference/$(TOP).v
 REFERENCE_FINDINGS := $(BUILD)/reference/findings.txt
-EQ_LIB_FILES := $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+# Layout adds SLVT cells, which synthesis does not use, so the routed netlist
+# needs their views too.
+EQ_SLVT_LIB_FILES := $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  OA_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib SIMPLE_SLVT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))
+EQ_LIB_FILES := $(SLOW_LIB_FILES) $(EQ_SLVT_LIB_FILES) $(MACRO_LIB_FILES)
 comma := ,
 space := $() $()
 
