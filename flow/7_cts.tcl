@@ -337,6 +337,25 @@ proc mean_arrival {insts pin} {
   return [expr {$total / [llength $insts]}]
 }
 
+proc nearest_enable_leaf {x y} {
+  set chosen ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_en_buffer_0_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$chosen eq "" || $gap < $best} {
+      set chosen $inst
+      set best $gap
+    }
+  }
+  if {$chosen eq ""} {
+    error "cts: no scan enable leaf"
+  }
+  return [[$chosen findITerm Y] getNet]
+}
+
 # The size whose mean arrival at the registers is nearest the target.
 proc size_to_target {cell masters registers target} {
   set best ""
@@ -454,7 +473,9 @@ foreach lane {rx_a rx_b} {
   # The gates' test enable comes from the scan-enable tree, whose nets are
   # kept from repairs. Some 26 gate copies on one of its nets broke the 320 ps
   # slew limit at SS, so the gates of each tree net take the enable through
-  # buffers of their own, one for about 16 gates.
+  # buffers of their own, one for about 16 gates. Each buffer hangs on the
+  # enable leaf nearest to it: on the leaf of the entry gate, up to 100 um
+  # away, four of them saw 323 ps of slew at SS in sign-off.
   set enable_nets [dict create]
   foreach gate $lane_gates {
     dict lappend enable_nets [[$gate findITerm SE] getNet] $gate
@@ -468,7 +489,7 @@ foreach lane {rx_a rx_b} {
       lassign [centroid $group] x y
       set buffer [place_cell BUFx4_ASAP7_75t_L ${lane}_gate_enable_$enable_number $x $y]
       set enable_net [odb::dbNet_create $block ${lane}_gate_enable_net_$enable_number]
-      join_net [$buffer findITerm A] $net
+      join_net [$buffer findITerm A] [nearest_enable_leaf $x $y]
       [$buffer findITerm Y] connect $enable_net
       foreach gate $group {
         [$gate findITerm SE] connect $enable_net
@@ -1011,6 +1032,25 @@ foreach lane {tx_a tx_b} {
   }
   replace_cell [get_cells [$driver getName]] $best_driver
 
+  # The sideband flops launch the last pins of the window, so their delay
+  # cell and leaf are then chosen again by the same worst slack, now that
+  # the forwarded clock is set.
+  set best_side [list [[$side_delay getMaster] getName] [[$side_leaf getMaster] getName]]
+  foreach master $side_delays {
+    foreach leaf_master {BUFx6f BUFx8 BUFx10 BUFx12f} {
+      replace_cell [get_cells [$side_delay getName]] ${master}_ASAP7_75t_L
+      replace_cell [get_cells [$side_leaf getName]] ${leaf_master}_ASAP7_75t_L
+      set worst [tcl::mathfunc::min {*}[transmit_slacks $lane]]
+      if {$worst > $best_worst} {
+        set best_side [list ${master}_ASAP7_75t_L ${leaf_master}_ASAP7_75t_L]
+        set best_worst $worst
+      }
+    }
+  }
+  replace_cell [get_cells [$side_delay getName]] [lindex $best_side 0]
+  replace_cell [get_cells [$side_leaf getName]] [lindex $best_side 1]
+  puts "$lane sideband delay and leaf: $best_side"
+
   foreach cell [concat $cells $chain_cells $pin_flops] {
     set_dont_touch [get_cells [$cell getName]]
   }
@@ -1024,6 +1064,320 @@ detailed_placement
 read_checked_sdc $::env(SDC_FILE)
 restrict_cells
 set_wire_parasitics
+estimate_parasitics -placement
+
+# CROSSBAR PORT REGISTER LEAVES
+# The crossbar budgets count from the port registers' own mean clock
+# arrival, and the clock report wants each of them within 30 ps of it. The
+# tree builder can leave a port register alone in a leaf cluster and then
+# balance that leaf with two more buffers: an output register of the side
+# bus sat 34.2 ps after the others' mean at SS on a routed trial, the only
+# one beyond 9.2. A port register more than 12 ps from the mean moves to the
+# nearest ungated core leaf whose registers lie within 6 ps of it, and the
+# branch that is left without a load goes.
+set port_leaf_spread 12.0
+set port_leaf_window 6.0
+
+# The registers that take an xbi_ or xbo_ input, or launch such an output,
+# directly or through buffers, inverters and delay cells, as the clock
+# report finds them.
+proc crossbar_port_registers {} {
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^xb[io]_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [$bterm getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set registers $inst 1
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach other [$inst getITerms] {
+            if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend pending [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+set port_registers [crossbar_port_registers]
+if {[llength $port_registers] == 0} {
+  error "cts: no crossbar port register found"
+}
+set port_arrivals [dict create]
+foreach inst $port_registers {
+  dict set port_arrivals $inst [pin_arrival $inst CLK]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]
+
+lassign [core_tree] - - ungated_leaves
+set near_leaves {}
+foreach leaf $ungated_leaves {
+  set sinks {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[is_register [$iterm getInst]]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {[llength $sinks] > 1 && abs([mean_arrival $sinks CLK] - $port_mean) <= $port_leaf_window} {
+    lappend near_leaves $leaf
+  }
+}
+
+set leaf_report [open $reports/7_port_leaves.rpt w]
+puts $leaf_report [format "crossbar port registers %d, mean arrival %.1f ps, leaves within %.1f ps: %d" \
+  [llength $port_registers] $port_mean $port_leaf_window [llength $near_leaves]]
+set moved_port_registers 0
+dict for {inst arrival} $port_arrivals {
+  if {abs($arrival - $port_mean) <= $port_leaf_spread} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old [$clock_pin getNet]
+  if {[driver_inst $old] ni $ungated_leaves} {
+    puts $leaf_report [format "kept %s at %.1f ps: its leaf is behind a gate" [$inst getName] $arrival]
+    continue
+  }
+  set chosen ""
+  foreach leaf $near_leaves {
+    lassign [$inst getLocation] x y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$chosen eq "" || $gap < $best} {
+      set chosen $leaf
+      set best $gap
+    }
+  }
+  if {$chosen eq ""} {
+    error "cts: no core leaf within $port_leaf_window ps of the crossbar port registers' mean"
+  }
+  set new [[$chosen findITerm Y] getNet]
+  set others 0
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr others
+    }
+  }
+  set kept [list [$inst isDoNotTouch] [$old isDoNotTouch] [$new isDoNotTouch]]
+  foreach object [list $inst $old $new] {
+    $object setDoNotTouch 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $new
+  $inst setDoNotTouch [lindex $kept 0]
+  $new setDoNotTouch [lindex $kept 2]
+  if {$others > 1} {
+    $old setDoNotTouch [lindex $kept 1]
+  } else {
+    remove_unloaded $old
+  }
+  incr moved_port_registers
+  puts $leaf_report [format "moved %s from %.1f ps to leaf %s, %.1f um away, now %.1f ps" [$inst getName] $arrival \
+    [$chosen getName] [expr {double($best) / $dbu}] [pin_arrival $inst CLK]]
+}
+close $leaf_report
+puts "crossbar port registers moved to another leaf: $moved_port_registers"
+estimate_parasitics -placement
+
+# SCAN CHAIN ORDER
+# The chains were stitched by place before the trees, so a shift link could
+# run from a flop clocked early to one clocked later. A link from a flop to
+# the next scan input keeps only 2 to 4 ps of hold at the fast corner before
+# skew, and such links took 3,606 hold buffers in release 1.1. Each chain
+# keeps its flops and its two ends, and its middle is walked again by clock
+# leaf: leaves from the latest arrival to the earliest, the next leaf being
+# the nearest one whose mean arrival is within the tolerance of the latest
+# left, and within a leaf from flop to nearest flop.
+set order_tolerance 1.5
+
+proc scan_successor {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+proc flop_output_net {inst} {
+  set block [ord::get_db_block]
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $output connect $net
+  }
+  return $net
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc chain_middle_order {middle start tolerance} {
+  set leaves [dict create]
+  foreach inst $middle {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set arrivals [dict create]
+  dict for {leaf insts} $leaves {
+    set total 0.0
+    foreach inst $insts {
+      set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]}]
+    }
+    dict set arrivals $leaf [expr {$total / [llength $insts]}]
+  }
+
+  set order {}
+  set here $start
+  while {[dict size $leaves] > 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set chosen ""
+    dict for {leaf insts} $leaves {
+      if {[dict get $arrivals $leaf] < $latest - $tolerance} {
+        continue
+      }
+      foreach inst $insts {
+        set gap [distance $here $inst]
+        if {$chosen eq "" || $gap < $best} {
+          set chosen $leaf
+          set best $gap
+        }
+      }
+    }
+    set left [dict get $leaves $chosen]
+    dict unset leaves $chosen
+    dict unset arrivals $chosen
+    while {[llength $left] > 0} {
+      set nearest 0
+      set best [distance $here [lindex $left 0]]
+      for {set position 1} {$position < [llength $left]} {incr position} {
+        set gap [distance $here [lindex $left $position]]
+        if {$gap < $best} {
+          set nearest $position
+          set best $gap
+        }
+      }
+      set here [lindex $left $nearest]
+      lappend order $here
+      set left [lreplace $left $nearest $nearest]
+    }
+  }
+  return $order
+}
+
+set reordered_links 0
+set chain_report [open $reports/7_scan_order.rpt w]
+for {set index 0} {$index < 32} {incr index} {
+  set members {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {[set inst [scan_successor $net]] ne ""} {
+    lappend members $inst
+    set net [flop_output_net $inst]
+  }
+  if {[llength $members] < 3} {
+    error "cts: scan chain $index has [llength $members] flops"
+  }
+  set head [lindex $members 0]
+  set tail [lindex $members end]
+  set order [concat [list $head] [chain_middle_order [lrange $members 1 end-1] $head $order_tolerance] [list $tail]]
+
+  set wire_before 0
+  set wire_after 0
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    incr wire_before [distance [lindex $members [expr {$position - 1}]] [lindex $members $position]]
+    incr wire_after [distance [lindex $order [expr {$position - 1}]] [lindex $order $position]]
+  }
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set scan_input [[lindex $order $position] findITerm SI]
+    set old [$scan_input getNet]
+    set new [flop_output_net [lindex $order [expr {$position - 1}]]]
+    if {$old eq $new} {
+      continue
+    }
+    set inst [$scan_input getInst]
+    set kept [list [$inst isDoNotTouch] [$old isDoNotTouch] [$new isDoNotTouch]]
+    foreach object [list $inst $old $new] {
+      $object setDoNotTouch 0
+    }
+    $scan_input disconnect
+    $scan_input connect $new
+    $inst setDoNotTouch [lindex $kept 0]
+    $new setDoNotTouch [lindex $kept 2]
+    if {[lindex $kept 1]} {
+      $old setDoNotTouch 1
+    } else {
+      remove_unloaded $old
+    }
+    incr reordered_links
+  }
+  puts $chain_report [format "chain %d flops %d wire_before %.0f wire_after %.0f" $index [llength $order] \
+    [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]
+}
+close $chain_report
+puts "scan links reordered: $reordered_links"
+
+# CROSSBAR INPUT DELAYS
+# The crossbar inputs' hold budget starts at the mean clock arrival, and the
+# input registers take their ports directly, so each missed hold at the fast
+# corner by about 35 ps. Hold repair mended that with two or three buffers a
+# pin (1,378 on the 512 data pins in release 1.1). An input that misses now
+# gets one delay cell, the smallest whose delay at the fast corner (about 13,
+# 20, 28 and 36 ps) covers the miss and the ECO's hold reserve.
+set delay_cells {13.0 HB1xp67_ASAP7_75t_R 20.0 HB2xp67_ASAP7_75t_R 28.0 HB3xp67_ASAP7_75t_R 36.0 HB4xp67_ASAP7_75t_R}
+set delay_target 3.0
+set delayed_inputs 0
+foreach port [get_ports {xbi_valid xbi_data* xbi_side* xbo_credit xbo_ready}] {
+  set slack ""
+  foreach path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1] {
+    set slack [get_property $path slack]
+  }
+  if {$slack eq "" || $slack >= $delay_target} {
+    continue
+  }
+  set need [expr {$delay_target - $slack}]
+  foreach {delay cell} $delay_cells {
+    if {$delay >= $need} {
+      break
+    }
+  }
+  set name "[string map {[ _ ] {}} [get_full_name $port]]_delay"
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] -buffer_name $name -net_name $name
+  incr delayed_inputs
+}
+puts "crossbar inputs delayed: $delayed_inputs"
 estimate_parasitics -placement
 
 # Hold is repaired here only where it fails on estimated wires. With a margin

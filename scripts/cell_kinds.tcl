@@ -85,7 +85,7 @@ while {[llength $pending] > 0} {
 # so a new kind of cell in the flow is seen here.
 set placed_kinds {
   logic registers {clock gates} {clock tree cells} {hold buffers} {other repair buffers}
-  {port buffers} {receive delay cells} {scan buffers} {tie cells}
+  {port buffers} {receive delay cells} {crossbar delay cells} {scan buffers} {tie cells}
 }
 set other_kinds {{tap and end cells} {fill and decap} {SRAM macros}}
 
@@ -131,6 +131,9 @@ proc cell_kind {inst} {
   }
   if {[regexp {^rx_[ab]_data_[0-9]+_delay_[0-9]+$} $name]} {
     return [expr {[regexp {^(HB|BUF)} $master_name] ? "receive delay cells" : ""}]
+  }
+  if {[regexp {^xb[io]_[a-z]+(_[0-9]+)?_delay[0-9]+$} $name]} {
+    return [expr {[string match HB* $master_name] ? "crossbar delay cells" : ""}]
   }
   if {[regexp {^scan_(en|out)_buffer_} $name] || [regexp {^rx_[ab]_gate_enable_[0-9]+$} $name]} {
     return [expr {[string match BUF* $master_name] ? "scan buffers" : ""}]

@@ -159,6 +159,11 @@ if {[llength $port_sinks] == 0} {
   set above [expr {$latest - $mean}]
   lappend lines [format "crossbar port registers %d: mean %.1f ps, earliest %.1f (-%.1f), latest %.1f (+%.1f), limit %.1f" \
     [llength $port_sinks] $mean $earliest $below $latest $above $port_spread_limit]
+  set sorted [lsort -real -index 0 $port_sinks]
+  lappend lines "latest crossbar port registers:"
+  foreach sink [lreverse [lrange $sorted end-4 end]] {
+    lappend lines [format "  %10.1f %s" {*}$sink]
+  }
   if {$below > $port_spread_limit || $above > $port_spread_limit} {
     lappend faults [format "crossbar port registers spread -%.1f / +%.1f ps about their mean, within %.1f wanted" \
       $below $above $port_spread_limit]
