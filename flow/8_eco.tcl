@@ -36,35 +36,11 @@ record $report before
 # each round routing again only the nets that it touched. A hold margin just
 # under 0 keeps the repair from padding the endpoints that meet hold
 # narrowly, which put 1,909 buffers into a layout whose worst hold slack was
-# already 3.5 ps. Hold is kept clear instead by repairing against more hold
-# uncertainty than the constraints' 8 ps, which are read again afterwards. A
-# reserve of 3 ps left 1.7 ps at sign-off's fast corner in release 1.0, at a
-# table SRAM input whose typical-only view sign-off reads 1.3 ps worse than
-# this extraction, and one of 7 ps left 4.2 ps at a scan link into a gated
-# register, whose gate this flow times with its mended view 2 ps faster
-# than sign-off does (9.6 ps here). At 10 ps the repair met 1,421 endpoints
-# with 2,329 buffers. A last route puts back the patches that extraction
-# drops.
-set hold_reserve 10.0
-set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
-
-# The port budgets count from the register nearest the clock's mean arrival
-# over all corners here, and at each corner's own mean in sign-off, which
-# read the scan and crossbar inputs 6 to 7 ps worse at the fast corner than
-# this extraction did. The registers that those ports reach keep 6 ps more.
-set port_reserve 6.0
-set port_registers {}
-foreach port [get_ports {scan_in* xbi_* xbo_credit xbo_ready reg_req reg_write reg_addr* reg_wdata*}] {
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    lappend port_registers [get_cells -of_objects $pin]
-  }
-}
-set port_clock_pins [get_pins -of_objects [lsort -unique $port_registers] -filter "is_clock"]
-set_clock_uncertainty -hold [expr {8.0 + $hold_reserve + $port_reserve}] $port_clock_pins
-puts "registers behind a port reserve: [llength [lsort -unique $port_registers]]"
+# already 3.5 ps. Hold is taken only to the constraints' 8 ps of uncertainty
+# here, because this extraction reads it up to 6.6 ps better than sign-off.
+# The hold stage after this one mends the rest on the kit's extraction. A
+# last route puts back the patches that extraction drops.
 repair_on_extraction $platform_dir/rcx_patterns.rules -0.01 3
-unset_clock_uncertainty -hold $port_clock_pins
-read_checked_sdc $::env(SDC_FILE)
 
 # RECEIVE LEADS
 # The tree stage chose each receive delay chain on estimated wires, and the
@@ -145,33 +121,6 @@ puts $report [format "lead_margin_least before %.1f after %.1f" [lindex [spread 
 detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
-# SCAN ENABLE LEAVES
-# The receive lane trees hang their gates' enable buffers on the scan enable
-# leaf that held the entry gate, which can lie 100 um away by then. Sign-off
-# read 323 ps of slew at SS (limit 320) at four such buffers of lane B, where
-# this extraction read about 200. Every leaf buffer that drives one is taken
-# to SLVT, whose cell has the same outline and pins, so no wire changes.
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![string match scan_en_buffer_0_* [$inst getName]]} {
-    continue
-  }
-  set remote 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[string match rx_*_gate_enable_* [[$iterm getInst] getName]]} {
-      set remote 1
-    }
-  }
-  set master [[$inst getMaster] getName]
-  if {$remote && [string match *_ASAP7_75t_R $master]} {
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_R _ASAP7_75t_SL} $master]]
-    $inst setDoNotTouch 1
-    incr swapped
-  }
-}
-puts "scan enable leaves taken to SLVT: $swapped"
-
 # CHECKS
 global_connect
 check_supply_pins
@@ -179,6 +128,7 @@ check_macros
 check_endpoints
 
 write_db $results/8_eco.odb
+write_def $results/8_eco.def
 
 # AFTER
 extract_layout $platform_dir/rcx_patterns.rules -for_timing

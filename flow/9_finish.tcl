@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] platform.tcl]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
-load_stage $results/8_eco.odb
+load_stage $results/8_hold2.odb
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -3,7 +3,7 @@
 # depends on a stamp of its inputs' contents, so it reruns only when a script,
 # the constraints, the pin table or the database before it really changed.
 LIBERTY_DIR := $(BUILD)/liberty
-STAGES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_route 8_eco
+STAGES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_route 8_eco 8_hold 8_hold2
 PLACED_DEF := $(BUILD)/6_detail_place.def
 PLACED_NETLIST := $(BUILD)/6_detail_place.v
 PICTURE := $(BUILD)/6_detail_place.png
@@ -45,7 +45,11 @@ $(STAMPS)/6_detail_place.sha256: $(BUILD)/5_global_place.odb
 $(STAMPS)/7_cts.sha256: $(BUILD)/6_detail_place.odb
 $(STAMPS)/8_route.sha256: $(BUILD)/7_cts.odb
 $(STAMPS)/8_eco.sha256: $(BUILD)/8_route.odb
-$(STAMPS)/9_finish.sha256: $(BUILD)/8_eco.odb
+$(STAMPS)/8_hold.sha256: $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef
+$(STAMPS)/8_extract.sha256: $(BUILD)/8_eco.def
+$(STAMPS)/8_extract_hold.sha256: $(BUILD)/8_hold.def
+$(STAMPS)/8_hold2.sha256: $(BUILD)/8_hold.odb $(BUILD)/8_hold.spef
+$(STAMPS)/9_finish.sha256: $(BUILD)/8_hold2.odb
 $(STAMPS)/picture.sha256: $(PLACED_DEF)
 $(STAMPS)/final_gds.sha256: $(FINAL_DEF)
 $(STAMPS)/final_picture.sha256: $(FINAL_DEF)
@@ -78,10 +82,32 @@ $(BUILD)/8_route.odb: $(call content,8_route,flow/8_route.tcl $(LAYOUT_COMMON) $
 # ECO
 # The last violations are mended on the routed database by a stage of its
 # own, so that a change to it reruns only this stage and the finish.
-$(BUILD)/8_eco.odb: $(call content,8_eco,flow/8_eco.tcl $(LAYOUT_COMMON) $(BUILD)/8_route.odb,$(LAYOUT_SETTINGS))
+$(BUILD)/8_eco.odb $(BUILD)/8_eco.def &: $(call content,8_eco,flow/8_eco.tcl $(LAYOUT_COMMON) $(BUILD)/8_route.odb,$(LAYOUT_SETTINGS))
 	$(call run_stage,8_eco)
 
-$(FINAL_FILES) &: $(call content,9_finish,flow/9_finish.tcl $(LAYOUT_COMMON) $(BUILD)/8_eco.odb,$(LAYOUT_SETTINGS))
+# HOLD ON THE KIT'S EXTRACTION
+# The kit's extractor, an open tool, reads the repaired layout, and the last
+# hold misses are mended on its parasitics. The first round's routing moves
+# some wires that it did not time, so its layout is read again and a second
+# round mends what that moved.
+extract_layout = @mkdir -p $(LOGS); \
+  THREADS=$(PNR_THREADS) DEF_FILE=$(1) SPEF_FILE=$(2) \
+  $(OPENROAD) -no_splash -exit flow/8_extract.tcl > $(LOGS)/$(3).log 2>&1 \
+  || { tail -n 20 $(LOGS)/$(3).log; rm -f $(2); exit 1; }
+
+$(BUILD)/8_eco.spef: $(call content,8_extract,flow/8_extract.tcl flow/platform.tcl $(BUILD)/8_eco.def,)
+	$(call extract_layout,$(BUILD)/8_eco.def,$@,8_extract)
+
+$(BUILD)/8_hold.odb $(BUILD)/8_hold.def &: $(call content,8_hold,flow/8_hold.tcl $(LAYOUT_COMMON) $(BUILD)/8_eco.odb $(BUILD)/8_eco.spef,$(LAYOUT_SETTINGS))
+	$(call run_stage,8_hold)
+
+$(BUILD)/8_hold.spef: $(call content,8_extract_hold,flow/8_extract.tcl flow/platform.tcl $(BUILD)/8_hold.def,)
+	$(call extract_layout,$(BUILD)/8_hold.def,$@,8_extract_hold)
+
+$(BUILD)/8_hold2.odb: $(call content,8_hold2,flow/8_hold2.tcl flow/8_hold.tcl $(LAYOUT_COMMON) $(BUILD)/8_hold.odb $(BUILD)/8_hold.spef,$(LAYOUT_SETTINGS))
+	$(call run_stage,8_hold2)
+
+$(FINAL_FILES) &: $(call content,9_finish,flow/9_finish.tcl $(LAYOUT_COMMON) $(BUILD)/8_hold2.odb,$(LAYOUT_SETTINGS))
 	$(call run_stage,9_finish)
 
 # GDS
@@ -117,12 +143,13 @@ PICTURE_LEF_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt
 $(FLOORPLAN_PICTURE): $(call content,floorplan_picture,scripts/layout_picture.py $(FINAL_DEF),)
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py --def $(FINAL_DEF) --lef $(PICTURE_LEF_FILES) --out $@
 
-.PHONY: layout pin-order check-floorplan cts route eco finish floorplan-picture
+.PHONY: layout pin-order check-floorplan cts route eco hold finish floorplan-picture
 floorplan-picture: $(FLOORPLAN_PICTURE)
 layout: $(PLACED_DEF) $(PICTURE)
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
+hold: $(BUILD)/8_hold2.odb
 finish: $(FINAL_FILES) $(FINAL_GDS) $(FINAL_PICTURE) $(FLOORPLAN_PICTURE)
 
 pin-order:
