@@ -9,13 +9,14 @@ check_endpoints
 # GLOBAL ROUTE
 # Signals stay on M2 to M7, with M1 only for pin access, since M8 and M9 carry
 # the supply straps. A route that ends with overflow stops the stage.
-# The router keeps a quarter of M2 to M4 in reserve for pin access. M5 to M7
-# hold no cell pins, and the SRAMs block M1 to M4, so M6 is the only
-# horizontal layer over the SRAM rows. With the same quarter kept there,
-# release 1.0 showed 442 of its 605 overflow tracks on M6 at the SRAM pin
-# edges, which the detailed router then routed with no fault. A tenth is kept
-# on M5 to M7.
-set_global_routing_layer_adjustment M2-M4 0.25
+# The router keeps a quarter of M2 and M3 in reserve for pin access, and a
+# fifth of M4, which holds only the SRAM pins. M5 to M7 hold no pins, and
+# the SRAMs block M1 to M4, so M6 is the only horizontal layer over the SRAM
+# rows. With a quarter kept there, release 1.0 showed 442 of its 605
+# overflow tracks on M6 at the SRAM pin edges, which the detailed router then
+# routed with no fault. A tenth is kept on M5 to M7.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
 global_route -congestion_iterations 100 -congestion_report_file $reports/8_congestion.rpt \
   -guide_file $results/8_route.guide
