@@ -397,7 +397,14 @@ The block has two modes.
 controls the resets. ``scan_en`` shifts every chain and opens every clock gate. Flops are
 replaced by scan flops after the floorplan and stitched after a first global placement into 32
 chains. Each chain stays inside one clock domain, so no lockup latch is needed, and no chain
-ends on the first stage of a synchronizer. The scan ports are declared in the RTL and tied low
+ends on the first stage of a synchronizer. Once the clock trees are built, the tree stage walks
+each chain again between its two ends: leaf by leaf from the latest clock arrival to the earliest
+(a leaf within 1.5 ps of the latest left counts as level with it, and the nearest such leaf comes
+next), and within a leaf from flop to nearest flop. A shift link then never runs from a flop
+clocked early to one clocked later, where a flop driving the next scan input directly keeps only
+2 to 4 ps of hold at the fast corner; such links took 3,606 hold buffers in release 1.1. No chain
+crosses a clock domain, so the order needs no lockup element, and the scan shift check flushes
+every reordered chain. The scan ports are declared in the RTL and tied low
 until they are stitched. Wide stage registers load through ``frm_clock_gate`` (the kit's
 integrated clock gate, with its test enable on ``scan_en``), and synthesis infers further gates.
 
@@ -900,8 +907,9 @@ Each direction runs straight along one arm of the L, so no 512-bit bus turns the
 Channels between facing macros get no rows and their mouths stay free in global placement, so
 the pins' wires can leave and hold buffers for the macro inputs find room. The macros block M1 to
 M4, so M6 is the only horizontal layer over an SRAM row, and the wires from a pair's 1,040 pins
-cross the macros' edges on it. Global routing keeps a quarter of M2 to M4 in reserve for pin
-access and a tenth of M5 to M7, which hold no cell pins.
+cross the macros' edges on it. Global routing keeps a quarter of M2 and M3 in reserve for pin
+access, a fifth of M4, which holds only the SRAM pins, and a tenth of M5 to M7, which hold no
+pins.
 
 Pins
 ~~~~
@@ -1003,6 +1011,9 @@ Clock trees
 Each receive lane's tree is built by hand in the tree stage. Each FIFO entry has one clock gate in
 the RTL, and its 266 flops lie spread along the lane (up to 160 um on lane B), so the gate gets
 copies, each clocking ten or fewer of those flops, with the gate's own enable and test enable.
+The copies take the test enable through buffers of their own, each fed from the scan enable
+leaf nearest to it; fed from the leaf that held the entry's gate before the tree was built, which
+could lie 100 um away, they saw 322.9 ps of slew at SS in release 1.1 (limit 320).
 The clock pin drives two roots beside it, each root about five branches, each branch about four
 taps and each tap about eight gate copies and leaf buffers. The capture flops' leaves hang on the
 branches, so that they are clocked about 20 ps before the rest of the lane, inside the sign-off
@@ -1015,7 +1026,25 @@ port skew limit of 44.4 ps. The lane trees use SLVT cells.
 
 The crossbar budgets (400 ps in, 445 ps out) and the register port budgets (4 ns each way) count
 from the mean clock arrival at the port registers, so the core insertion cancels out of them. The
-port registers must sit within 30 ps of that mean, which the clock report shows.
+port registers must sit within 30 ps of that mean, which the clock report shows. The tree builder
+can leave one register alone in a leaf cluster and balance that leaf with two more buffers; a
+crossbar side-bus register sat 34.2 ps after the port registers' mean at SS that way. The tree
+stage therefore moves any crossbar port register more than 12 ps from the mean, on estimated
+wires, to the nearest ungated core leaf whose registers lie within 6 ps of it, and removes the
+branch left without loads.
+
+The crossbar input registers take their ports directly, so with the budgets counted from the
+mean arrival each input missed hold at the fast corner by up to about 35 ps. In the tree stage
+each crossbar input that misses gets one delay cell, the smallest HB cell (about 13, 20, 28 or
+36 ps at FF) that covers the miss, in place of the two or three hold buffers that the repair
+used to put there.
+
+Hold is mended last on the kit's extraction of the routed layout, which reads the same
+parasitics as sign-off, in two rounds: each endpoint under 5.5 ps at the fast corner gets one
+delay cell before its pin, where the endpoint's setup slack covers three times its delay, and
+the constraints are read again on those parasitics first, so that the port budgets count from
+the same register as sign-off's. The ECO before it repairs to the constraints' 8 ps of hold
+uncertainty alone, with no reserve.
 
 Receive window
 ~~~~~~~~~~~~~~
@@ -1076,7 +1105,10 @@ The window holds only if every pin sees the same launch delay. Each data pin is 
 by a launch flop and an inverter of fixed sizes (SDFHx4 and INVx3) with no buffer between
 inverter and pin, set in the tree stage and kept from later repair, so that the spread at the
 pins comes from the wires. Left to the repairs, the sizes changed from one layout to the next and
-the window at SS shrank from about 20 ps to 2 (run record Register-file grid).
+the window at SS shrank from about 20 ps to 2 (run record Register-file grid). The sideband flops
+sit behind a delay cell and a leaf of their own; once the forwarded clock's chain and driver are
+chosen, that delay cell and leaf are chosen again among five delay cells and four leaf sizes by
+the window's worst slack at both corners.
 
 Verification
 ------------
