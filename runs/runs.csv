@@ -35,3 +35,11 @@ release_1_1_first,routed,sign-off (whole run with the release bars; failed elect
 release_1_1_eco_electrical,routed,sign-off (electrical) on the release layout with the ECO change,,,,23,,,81833
 record_exceptions,routed,sign-off (exceptions with --record) on the layout of 2527064,,,,23,,,81833
 release_1_1,routed,sign-off (whole run with the release bars; SIGNOFF PASS),0.0109,,0.0085,23,0,28897.6,81833
+trial_1_2_a_scan_order,routed,sign-off (slack) on trial A of the Release 1.2 recovery,0.0103,,0.0041,38,,,76755
+trial_1_2_b_hold_stage,routed,sign-off (slack) on trial B of the Release 1.2 recovery,0.0098,,0.0051,58,,,77279
+trial_1_2_c_descriptor_blockages,routed,flow (trial C of the Release 1.2 recovery),0.0072,,,29,,,
+trial_1_2_d_reverse_blockage,routed,flow (trial D of the Release 1.2 recovery; own clock report missed),0.0126,0.0,0.0056,31,0,14325.4,77236
+trial_1_2_d2_port_leaves,routed,sign-off (slack; electrical; power) on trial D2 of the Release 1.2 recovery,0.012459,,0.002497,38,0,14318.2,77223
+trial_1_2_e_floorplan_1_1,routed,flow (trial E of the Release 1.2 recovery),0.01003,0.0,0.00553,37,0,14301.3,77244
+trial_1_2_e2_sideband_trim,routed,sign-off (slack; electrical) on trial E2 of the Release 1.2 recovery,0.011511,,0.004146,15,0,14301.1,77230
+trial_1_2_f_hold_rounds,routed,sign-off (slack; electrical) and make record on trial F of the Release 1.2 recovery,0.011511,,0.0056,15,0,14301.1,77229
