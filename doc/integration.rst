@@ -9,8 +9,8 @@ register port, the resets, scan and ``core_clk`` are on the south edge. Every po
 is specified in the interface document (Lilac-FRM interface). These notes give what the chip
 around the block must provide and what it gets.
 
-Figures come from the routed layout of the release 1.1 run (a clean build of commit 2527064),
-its extraction and its sign-off run (run record Release 1.1 run), unless they name another run.
+Figures come from the routed layout of the release 1.2 run (a clean build of commit a06da43),
+its extraction and its sign-off run (run record Release 1.2 run), unless they name another run.
 The hand-off views of these notes were made from that same database.
 
 Outline
@@ -43,7 +43,7 @@ of every pin is in the abstract.
 
 .. pin table begin
 
-Coordinates are those of the routed layout of commit 2527064, in um from the southwest corner
+Coordinates are those of the routed layout of commit a06da43, in um from the southwest corner
 of the die. The notch's horizontal edge lies at y = 110.970 from x = 0 to 121.014, and
 its vertical edge at x = 121.014 from y = 110.970 to 201.690. Every pin is 0.024 um
 wide and reaches 0.5 um into the block from its edge.
@@ -297,7 +297,9 @@ Scan and test mode
 ------------------
 
 The block has 32 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain, so
-no lockup latch is needed. They hold 22,023 scan flops.
+no lockup latch is needed. They hold 22,025 scan flops. After the clock trees each chain is
+walked again by clock leaf, from the latest arrival to the earliest (specification, section
+Modes), so the order inside a chain follows the tree and not the placement alone.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +308,7 @@ no lockup latch is needed. They hold 22,023 scan flops.
      - Chains
      - Length
    * - core
-     - 1, 8, 10, 11, 13 to 19, 21 to 31
+     - 1, 8, 10, 11, 13 to 18, 20 to 31
      - 728 or 729
    * - rx_a
      - 0, 2 to 5
@@ -315,11 +317,11 @@ no lockup latch is needed. They hold 22,023 scan flops.
      - 6, 7, 9, 12
      - 738 or 739
    * - mgmt
-     - 20
+     - 19
      - 85
 
 The ASAP7 scan flop has an inverted output only, so a chain with an odd number of inversions
-returns its data inverted. Chains 0, 2, 3, 4, 7, 9, 13, 20 and 31 invert. The pattern
+returns its data inverted. Chains 0, 2, 3, 4, 7, 9, 12, 16, 19, 24 and 31 invert. The pattern
 generator must read the netlist for this, since the order and the inversions change with each
 layout.
 
@@ -357,7 +359,7 @@ M9 straps and the macros at the powers of the specification (64 mW in all), is a
 
 The top's grid, the bumps and the package share what is left. In release 1.0 the drop was 1.27%
 at the reverse descriptor queue; the SRAMs' clock gates took most of their Liberty pin power off
-the grid. On the workload at TT the block draws 78.6 mW (release 1.1 run), of which 64 mW is the
+the grid. On the workload at TT the block draws 78.6 mW (release 1.2 run), of which 64 mW is the
 SRAMs' stated power and 14.6 mW the cells' and the SRAM pins' power from the workload's activity
 (125.2 mW in release 1.0). The figure is static, with our M9 straps held at the supply, so the top's
 own drop to our M9 pins adds to it in full. Power and drop rest on the macros' stated powers
@@ -417,8 +419,9 @@ check, and one with less is listed. The check also fails when a mode or corner h
 no check, when a slack file was written for another mode, corner or model, or when no arc was
 compared.
 
-On the views that ``make handoff`` built from the layout of commit 2527064, all six models
-passed. The transmit data pins of the functional models are the only arcs outside 2 ps.
+On the views that ``make handoff`` built from the layout of the release 1.2 run (commit
+a06da43), all six models passed. The transmit data pins of the functional models are the only
+arcs outside 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -431,39 +434,41 @@ passed. The transmit data pins of the functional models are the only arcs outsid
    * - func
      - SS
      - 4,568
-     - 0.77 ps
-     - -29.5 to -27.9 ps
+     - 0.61 ps
+     - -29.2 to -27.9 ps
    * - func
      - TT
      - 4,568
-     - 0.48 ps
-     - -23.8 to -22.1 ps
+     - 0.45 ps
+     - -23.3 to -22.0 ps
    * - func
      - FF
      - 4,568
-     - 0.40 ps
-     - -20.5 to -18.7 ps
+     - 0.39 ps
+     - -20.0 to -18.6 ps
    * - shift
      - SS
      - 4,568
-     - 0.77 ps
+     - 0.61 ps
      - within 2 ps
    * - shift
      - TT
      - 4,568
-     - 0.48 ps
+     - 0.45 ps
      - within 2 ps
    * - shift
      - FF
      - 4,568
-     - 0.44 ps
+     - 0.42 ps
      - within 2 ps
 
 The functional model is pessimistic at the transmit data pins by the clock reconvergence
 pessimism of the lane's shared clock path. A lane's launch flops and its forwarded clock share
 the core tree from ``core_clk`` down to the lane's branch buffer (``tx_a_branch``,
-``tx_b_branch``). The netlist's timing gives back the early and late spread of that shared part,
-and the model's difference matches it within 0.5 ps.
+``tx_b_branch``). The netlist's timing gives back the early and late spread of that shared part.
+On the release 1.1 layout the model's difference matched that credit within 0.5 ps; the credit
+below was measured there and not again on the release 1.2 layout, whose differences (above) lie
+within 0.4 ps of those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +489,9 @@ and the model's difference matches it within 0.5 ps.
 In the model the shared part lies inside both the clock-to-output arcs and the forwarded-clock
 arc, whose only common point is ``core_clk``, so the top cannot take it back. On lane A at SS,
 11.0 ps of the credit is the timer's own early and late spread over the shared tree and 18.2 ps
-comes from the 5% derates that the top applies to both arcs. We tried giving the credit back in
-the transmit data arcs, with the late tables lowered and the early ones raised. It does not fit,
+comes from the 5% derates that the top applies to both arcs. Giving the credit back in the
+transmit data arcs, with the late tables lowered and the early ones raised, was tried and does
+not fit,
 because the timer keeps an arc's early time at or below its late time, and the two tables of an
 arc lie only about 23 ps apart at SS. The tables crossed and the pins came out 32 to 41 ps
 pessimistic at SS. In shift mode the transmit pins are timed against core, which shares nothing
@@ -501,10 +507,9 @@ setup slack than the netlist.
 Open items
 ----------
 
-* Release 1.1 is signed off (``SIGNOFF PASS`` under the release bars, commit 2527064). Its
-  first release run, of commit c67e03e, failed on 322.9 ps of slew at four receive gate enable
-  buffers; the ECO stage's SLVT leaf buffers that mend it change no outline, pin or wire, and the
-  views of these notes come from the passing run's layout.
+* Release 1.2 is the layout of commit a06da43 (run record Release 1.2 run). Against release 1.1
+  it keeps the outline, the pins, the clocks and the port timing; the scan chains' order and
+  inversions, the hold cells and the power figures changed.
 * A top that times the transmit lanes through the functional timing model sees the window up to
   29.5 ps tighter at SS (23.8 at TT, 20.5 at FF) than the netlist does, because the model cannot
   share the clock path of the launch flops and the forwarded clock (section Model check). The
