@@ -183,7 +183,9 @@ skew 6.0 / 5.5 ps (5.8 / 6.1), lead 2.1 to 33.4 ps (2.9 to 33.1), transmit pins 
 +17.0 ps (-40.8 to +17.6), core skew 59.6 ps (59.6), core insertion 304.1 ps (305.5), crossbar
 port registers -12.6 / +4.0 ps (-12.5 / +4.4). Every check passes at SS, TT and FF. Four
 margins are worse by 0.1 to 0.8 ps (lane A's insertion and capture skew, the least lead, the
-earliest crossbar port register), and are listed in ``signoff/pending``.
+earliest crossbar port register), and are listed in ``signoff/pending``. Lane by lane, lane B's
+least lead fell more, from 3.7 to 2.1 ps at SS and from 10.1 to 7.2 ps at TT, while lane A's rose
+from 2.9 to 4.6 ps (Lane report document).
 
 Not done
 --------
