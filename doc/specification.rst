@@ -83,21 +83,43 @@ credit is never counted ahead of the ready rise that came with it or before it. 
 and both pointers belong to the core reset. A lane reset only stops the FIFO's writes, so the
 pointers never jump while the other side runs.
 
+The lane reset enters the rx domain and core through two-flop synchronizers (``frm_sync``), so
+it is asserted on a clock edge as well as released on one (see Clocks and resets). In the rx
+domain it clears the capture valid bit from the third rx edge after its assertion. The half
+chunks captured at the first two edges (three, when the assertion falls into the first flop's
+setup window) are still written. Their write pointer reaches core at least one core edge after
+the lane reset has started the aligner's discard, so they are dropped and their headers counted
+in DROP_COUNT like the rest of the FIFO's contents.
+
 Lane aligner
 ~~~~~~~~~~~~
 
 The aligner (``frm_lane_aligner``) pairs the heads of the two FIFOs into a 512-bit chunk. Both
 halves must carry the same start of flit, chunk number and lane sequence. A pair that differs is
-dropped and counted in ALIGN_ERRORS. Lane B may lead or trail lane A by up to three cycles, which
-the FIFO depth covers (see Sizes and margins). The aligner only pops pairs, so the leading lane's
-entries wait in its FIFO for their partners.
+an alignment error. It is dropped, counted in ALIGN_ERRORS and starts the receive recovery below,
+because the two lanes no longer agree on where a chunk begins. Lane B may lead or trail lane A by
+up to three cycles, which the FIFO depth covers (see Sizes and margins). The aligner only pops
+pairs, so the leading lane's entries wait in its FIFO for their partners.
 
-The aligner also runs the receive recovery. From a lane reset of either lane, or a fall of the
-link layer's active level, it discards every half chunk and holds receive ready low. It lets
-ready rise once the reset has ended, the link layer is active again, and both FIFOs have stayed
-empty for 32 core cycles. The header slots it discards are counted in DROP_COUNT. A lane in reset
-writes nothing into its FIFO, so half chunks that arrive meanwhile never reach the aligner and are
-not counted.
+The aligner also runs the receive recovery. From a lane reset of either lane, a fall of the link
+layer's active level or an alignment error, it discards every half chunk and holds receive ready
+low. It lets ready rise once the reset has ended, the link layer is active again, and both FIFOs
+have stayed empty for 32 core cycles. The link layer then starts both lane sequences at 0 again,
+so the lanes are aligned afresh. The recovery is also the unpacker's cut, so the open flit and
+message are closed as described under Unpacker. The header slots discarded during the recovery are
+counted in DROP_COUNT, and those of the pair that failed alignment in ALIGN_ERRORS only. A lane in
+reset writes nothing into its FIFO, so half chunks that arrive meanwhile never reach the aligner and
+are not counted.
+
+The alignment error enters the recovery through its register, because the pairing itself depends
+on the discard. The failing pair forms no chunk, and the discard starts in the next cycle, so the
+unpacker never sees a chunk and its cut together.
+
+Until the table init has ended the aligner discards every half chunk as well, from a register that
+follows the init's end, because receive ready is low until then. That register and the recovery
+release the discard no later than the cycle in which receive ready rises inside the block. Ready reaches our
+``tx_a`` pins a cycle later, and a flit that the link layer starts on seeing it needs at least five
+more cycles to be captured, written and seen in core, so no such flit is discarded.
 
 Unpacker
 ~~~~~~~~
@@ -112,13 +134,37 @@ tracks the open message (its data slots still owed) across chunks and flits.
 A flit that ends with nothing pending writes an empty buffered chunk that carries its flit-end
 mark, so an empty host flit returns its credit like any other.
 
-When the aligner cuts a flit (a lane reset, or the link layer's active level falling), the
-unpacker first flushes its carry and then completes the open message with filler data slots. The
-fillers are zeros and their chunk carries poison, and the message is counted in CUT_COUNT. It then
-writes the cut flit's flit-end mark. A cut flit therefore occupies one flit of buffer space until
-its last slot leaves and then returns its credit like any other. Chunks of a cut flit that arrive
-later are not taken. The fillers take the place of data slots that were cut off, so a cut host
-flit still fits into 16 slots and, like every other flit, takes at most four buffered chunks.
+A credit pays for four buffered chunks. We count a flit's buffered chunks from the one after the
+previous flit-end mark. That count, plus one while the carry holds slots, never exceeds the number
+of the flit's chunks taken so far, because a taken chunk adds at most one written chunk or a carry,
+and a flush in a gap writes the carry and empties it. An uncut flit therefore takes at most four
+buffered chunks, and a flit cut after three chunks has written at most three when its fillers
+begin. An assertion checks that the fourth buffered chunk after a mark carries one.
+
+When the aligner cuts a flit (the receive recovery), the unpacker first flushes its carry and then
+completes the open message with filler data slots, up to four a cycle. The fillers are zeros,
+their buffered chunks carry poison, and the message is counted in CUT_COUNT. The last chunk of
+fillers carries the cut flit's flit-end mark, or an empty chunk does when no message was open.
+Fillers form a flit of their own, with a mark of their own, in two cases:
+
+* The message's flit has already ended, because its data slots were due in the next flit.
+* The cut flit has written three buffered chunks, and its first chunk of fillers, the fourth,
+  cannot hold them all. That chunk closes the cut flit and the last filler follows alone. It takes
+  five fillers, so it happens only host-ward (see Classifier).
+
+Such a filler flit is written while receive ready is low, so no credit was sent for it, and it
+counts in the buffer's occupancy when free space is granted again (see Flow control). A cut closes
+the only open message, so at most one filler flit is written per recovery. Chunks of a cut flit
+that arrive later are not taken.
+
+A start of flit is taken even while a flit is open, which would leave that flit without its mark.
+Legal input never does this. A chunk of a flit goes missing only at a lane reset, a fall of the
+link layer's active level or an alignment error, and each of them starts the recovery, which cuts
+and closes the open flit before the link layer can start another.
+
+The unpacker keeps a poison bit with every slot it carries. A buffered chunk carries poison when
+it holds a filler or any slot of an input chunk that came with poison. Toward the fabric that input
+is 0, since the receive lanes carry no poison.
 
 Forward flit buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -225,6 +271,11 @@ the east edge, and registers our ``xbi_credit`` and ``xbi_ready`` on the way out
 active level is taken from the same register as its chunks, so a fall of that level is seen only
 after every chunk sent before it.
 
+A chunk is passed on only if our ``xbi_ready`` was high at the pins in the cycle that the chunk was
+there, which is the registered level that drives the pin. Chunks that arrive during a core reset or
+the table init are dropped here, and so is the rest of a flit that the crossbar started before it
+saw our ready fall. The chunk's poison (``xbi_side`` bit 11) goes to the classifier with it.
+
 Classifier
 ~~~~~~~~~~
 
@@ -234,15 +285,20 @@ level falls it completes an open message with filler slots and closes the flit, 
 does for a lane reset. It first flushes its carry, in one cycle, and then writes up to four
 fillers a cycle. A long PBR header cut off before its extension needs five fillers (the
 extension and four data slots), so completion takes up to three cycles. That is why the crossbar
-must keep its active level low for at least three cycles. A cut crossbar flit can grow to 17
-slots and five buffered chunks.
+must keep its active level low for at least three cycles. If the cut flit has already written
+three buffered chunks, the fourth takes four of the fillers and closes the flit, and the fifth
+filler forms a flit of its own. A long header and its extension always sit in one crossbar flit,
+so the fillers for a flit that has already ended are at most four data slots.
+
+Slots keep the poison of the crossbar chunk they came in, so a slot that another port filled still
+carries poison when it reaches the transmit lanes.
 
 Reverse flit buffer
 ~~~~~~~~~~~~~~~~~~~
 
 The reverse buffer is a second instance of the flit buffer, with its own four 64x256 macros and
 its own 64x64 descriptor memory. It returns one ``xbi_credit`` for every flit-end mark that
-leaves.
+leaves, filler flits included.
 
 Strip
 ~~~~~
@@ -261,10 +317,17 @@ A second repack instance with the same W places the host-form slots. It never se
 slot, so the padding before a long header never applies. Slots 0 and 1 of each output chunk go
 to lane A and slots 2 and 3 to lane B, with the same start of flit and chunk number on both.
 
+Poison is kept per window slot. Every slot takes the poison bit of the buffered chunk it came
+from. A long header that waits in strip's carry register keeps the poison of its own buffered
+chunk, and the widened chunk that it joins carries the poison of both. An output chunk carries
+poison when any of its occupied slots does, so poison reaches the link layer with every chunk
+that holds a filler slot or a slot buffered together with one.
+
 Each transmit lane (``frm_tx_lane``) holds 272 launch flops in a column at its pins. The
 forwarded clock is ``core_clk`` through a clock gate cell whose enable is tied high, so it runs at
 all times, in core reset too. The sideband flops load every cycle. Lane A's sideband carries our
-receive credit as a one-cycle pulse, our receive ready level and our transmit active level. In
+receive credit as a one-cycle pulse, our receive ready level and our transmit active level. Both
+lanes carry the chunk's poison on bit 14, and 0 in a cycle without a chunk. In
 reset every sideband flop, the valid bit included, is driven low, so the link layer sees our
 levels fall. The lane sequence counts the half chunks sent on the lane. It starts at 0 after a
 core reset and then runs on, and both lanes send together, so they always carry the same value.
@@ -351,15 +414,53 @@ Clocks and resets
      - 10 ns
      - asynchronous
 
-Every crossing goes through a wrapper (``frm_sync`` for levels and Gray codes,
-``frm_reset_sync`` for resets) and is bounded by ``set_max_delay`` of one core period (10 ns in
-the shift mode) with
+Every crossing goes through a wrapper (``frm_sync`` for levels, Gray codes and the lane resets,
+``frm_reset_sync`` for the core and register port resets) and is bounded by ``set_max_delay`` of
+one core period (10 ns in the shift mode) with
 ``set_false_path -hold``. There are no clock groups.
 
-Every reset is asserted asynchronously and released through a synchronizer in each domain it
-reaches. Flops use synchronous reset, because the ASAP7 scan flops have no asynchronous one. What
-each reset alone does at the ports is given in the interface document (section Resets). Inside
-the block it does the following.
+The core and register port resets are asserted asynchronously and released through
+``frm_reset_sync`` in each domain they reach. Flops use synchronous reset, because the ASAP7 scan
+flops have no asynchronous one, so an asynchronous assertion reaches the D inputs at any point of
+the cycle. A flop that the same reset clears is cleared again at the next edge, while the reset
+holds. The logic that these resets reach without clearing it is safe for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reaches without clearing
+     - Why it is safe
+   * - core reset in core
+     - data registers and macros behind cleared valid bits and pointers, and the clock gate of
+       the transmit data flops (enabled by valid or reset)
+     - nothing reads them before a cleared valid bit or pointer selects them again after the
+       release, and the table init rewrites the ID table. The gate's enable depends on the reset
+       only in a cycle without a chunk, and it is steady at the next edge, where the transmit
+       data flops clear.
+   * - core reset in rx_a, rx_b
+     - the FIFO entries, through the capture valid bit
+     - the pointers clear with them, so no entry is read before it is written again
+   * - register port reset
+     - the enable of the held direction, address and write data
+     - it can be high only in the idle state, after core has seen the request fall, and every
+       request reloads the fields before it rises
+
+The lane resets reach logic that they do not clear: the FIFO write pointers through the capture
+valid bit, and in core the read pointers, the pops and the chunk register's clock gate through
+the aligner's discard. An assertion inside a setup window could leave a pointer's index, lap bit
+and Gray code apart, and only a core reset would repair them. Each lane reset therefore passes a
+two-flop ``frm_sync`` in its lane's domain and in core, which asserts it on a clock edge as well as
+releasing it on one. It must stay asserted for at least two cycles, so that both synchronizers
+see it. In core the synchronizer takes the assertion at the first core edge after it (the second
+when it falls into the first flop's setup window), and its output starts the discard after the
+next. The recovery flop follows at the third edge, receive ready at the fourth and the ``tx_a``
+ready bit at the fifth, or one edge later in each case, so ready falls at our pins within six
+core cycles. These synchronizers have no test bypass. They are ordinary scan flops, so in test
+mode scan sets their outputs like those of any other flop.
+
+What each reset alone does at the ports is given in the interface document (section Resets).
+Inside the block it does the following.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +475,8 @@ the block it does the following.
        then runs for 256 cycles, and our ready and active levels stay low until it ends.
    * - ``rx_a_rst_n``
      - rx_a, core
-     - holds lane A's capture valid bit and FIFO writes. In core it starts the receive recovery.
-       The side channel is not touched.
+     - holds lane A's capture valid bit and FIFO writes from the third rx edge after the
+       assertion. In core it starts the receive recovery. The side channel is not touched.
    * - ``rx_b_rst_n``
      - rx_b, core
      - the same for lane B, which has no side channel.
@@ -417,11 +518,15 @@ control). Both our receivers use ``frm_credit_return`` and both our senders use
 ``frm_credit_count``.
 
 * The receiver's ready is the inverse of its hold (core reset, table init, and for the forward
-  direction the receive recovery).
+  direction the receive recovery). It takes a chunk only while its ready was high at the pins.
 * While its ready and the sender's active level are both high, the receiver owes credits. Each
-  time that pair becomes true it owes one credit for every flit of free space. Afterwards it owes
-  one more for every flit-end mark that leaves its buffer. It sends one credit pulse per cycle
-  while it owes any. While the pair is false it owes nothing.
+  time that pair becomes true it owes 32 less the flits in its buffer. Afterwards it owes one
+  more for every flit-end mark that leaves its buffer. It sends one credit pulse per cycle while
+  it owes more than zero. While the pair is false it owes nothing.
+* Filler flits (see Unpacker) are written only while the pair is false, and they can take the
+  buffer to 33 flits. The count owed at the next rise is then below zero, so the credits of as
+  many draining flits are held back, and the sender's credits, the flits on their way and the
+  flits in the buffer never exceed 32 once a credit has gone out.
 * The sender counts credits up to 63, takes one to start a flit, and clears its count while it
   sees ready low. A flit it has started is completed.
 * Our active levels are the end of the table init. Our two senders also keep their counts clear
@@ -448,6 +553,10 @@ each of them.
   space only after the cut. The forward direction gets this by discarding every half chunk until
   the recovery ends, the host-ward direction by taking the crossbar's active level with its
   chunks.
+* Free space issued at a rise counts filler flits too and may be below zero. Issued as zero, the
+  flits that drain next would grant credits for space that a filler flit still takes. The credit
+  return's unit testbench checks this on the RTL as well, with phases in which the buffer hardly
+  drains.
 
 The model also relies on the partners' timing rules in the interface document (section Flow
 control). They bound how long a level stays low, how late a partner may start a flit after our
@@ -766,13 +875,29 @@ Sizes and margins
 Flit buffers
 ~~~~~~~~~~~~
 
-Each receive buffer grants 32 flits. A flit takes at most four buffered chunks (16 slots), so 32
-flits need 128. The memory holds 64 words of two chunks, 128 chunks, and the head queue and write
-staging hold five more. Those five also cover the one extra chunk of a cut crossbar flit (see
-Classifier), for up to five such flits in a full reverse buffer. The descriptor memory holds 64
-words of two descriptors, one for each chunk in the memory. The credit round trip below is 32
-cycles, about eight flits at full rate, so 32 flits also absorb a long crossbar stall without
-slowing the link.
+Each receive buffer grants 32 flits, and every flit that a credit paid for takes at most four
+buffered chunks, cut flits included (see Unpacker). Filler flits come on top, since no credit pays
+for them. The worst case is a buffer that holds 32 paid flits when a recovery (or a fall of the
+crossbar's active level) writes a filler flit.
+
+* Flits: a filler flit is written only at a fall of the pair of ready and active levels, at most
+  one per fall, and only for a message whose flit arrived since the last rise. That flit needed a
+  credit, and once a credit has gone out after a rise, the partner's credits and the flits on
+  their way and in the buffer are at most 32 (see Flow control). So the buffer holds at most 33
+  flits.
+* Chunks of a filler flit: a message owes at most four data slots, and a host-ward extension is
+  never due after its flit has ended, because a long header and its extension sit in one flit.
+  The fifth filler of a cut crossbar flit also goes alone. A filler flit is thus one chunk.
+* Worst case: 32 x 4 + 1 = 129 buffered chunks.
+
+The memory holds 64 words of two chunks, 128 chunks, and the head queue and write staging hold
+five more. A memory read is issued whenever its two chunks will fit into the head queue, so the
+memory stays full only while the head queue holds at least two chunks or a read is landing. The
+first chunk that can meet a full memory is therefore the 131st, and the buffer holds 130 chunks
+in any state, one more than the worst case. Its assertion checks every write against a full
+memory, and its unit testbench fills 130 chunks. The descriptor memory holds 64 words of two
+descriptors, one for each chunk in the memory. The credit round trip below is 32 cycles, about
+eight flits at full rate, so 32 flits also absorb a long crossbar stall without slowing the link.
 
 Elastic FIFO depth
 ~~~~~~~~~~~~~~~~~~
@@ -803,7 +928,8 @@ The wait must outlast any flit that the link layer can still start under credits
 our ready fell. Our own part of that loop is 9 cycles: 1 to launch ready on ``tx_a``, 5 to
 capture a chunk, write it and cross its pointer, and 3 for the rest of a started flit. That
 leaves 23 cycles for the link layer to see our ready fall and stop starting flits, which is a
-requirement on the link layer.
+requirement on the link layer. The loop starts where ready falls at our pins, so the synchronizers
+that bring a lane reset into core delay that fall but leave the loop as it is.
 
 Credit counters
 ~~~~~~~~~~~~~~~

@@ -17,6 +17,7 @@ const
   BUG_NO_ROUND_TRIP_WAIT: 7;              -- receive ready rises with flits still on the lanes
   BUG_CREDIT_PASSES_READY: 8;             -- a credit overtakes the ready level it follows
   BUG_REISSUE_BEFORE_CUT: 9;              -- free space is issued before the open flit is cut
+  BUG_REISSUE_NOT_BELOW_ZERO: 10;         -- free space over a filler flit is issued as zero
 
 type
   LoopName: enum { LINK_TO_US, US_TO_CROSSBAR, CROSSBAR_TO_US, US_TO_LINK };
@@ -24,6 +25,8 @@ type
   DataMessage: enum { HEAD_EMPTY, HEAD_MESSAGE, TAIL };
   CreditMessage: enum { CREDIT, READY_LOW, READY_HIGH };
   Count: 0..BUFFER_FLITS;
+  BufferCount: 0..BUFFER_FLITS + 1;  -- paid flits and one filler flit
+  Owed: -1..BUFFER_FLITS;
 
   DataWire: record
     count: 0..DATA_SLOTS;
@@ -45,6 +48,7 @@ type
     complete: boolean;  -- flit-end mark written
     taken: boolean;     -- its messages have left for the next loop
     cut: boolean;
+    filler: boolean;    -- fillers of a cut message, written with no credit
   end;
 
   Sender: record
@@ -59,9 +63,10 @@ type
     active_view: boolean;
     issuing: boolean;
     cut_pending: boolean;
-    owed: Count;
-    count: Count;
-    entry: array [1..BUFFER_FLITS] of Entry;
+    message_open: boolean;  -- a message of a flit taken since the last cut owes slots
+    owed: Owed;
+    count: BufferCount;
+    entry: array [1..BUFFER_FLITS + 1] of Entry;
   end;
 
 var
@@ -244,11 +249,25 @@ begin
   return !receiver.entry[receiver.count].complete;
 end;
 
+function Fillers(): BufferCount;
+var n: BufferCount;
+begin
+  n := 0;
+  for i: 1..BUFFER_FLITS + 1 do
+    if i <= receiver.count then
+      if receiver.entry[i].filler then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 procedure PopFront();
 var cut: boolean;
 begin
   cut := receiver.entry[1].cut;
-  for i: 1..BUFFER_FLITS - 1 do
+  for i: 1..BUFFER_FLITS do
     if i < receiver.count then
       receiver.entry[i] := receiver.entry[i + 1];
     endif;
@@ -265,7 +284,7 @@ end;
 
 -- The open flit is the last entry. Its flit-end mark is written here.
 procedure CloseOpenFlit(cut: boolean);
-var last: Count;
+var last: BufferCount;
 begin
   last := receiver.count;
   receiver.entry[last].complete := true;
@@ -275,6 +294,26 @@ begin
     receiver.count := last - 1;
   elsif receiver.entry[last].taken then
     PopFront();
+  endif;
+end;
+
+-- A cut completes the open message. Its fillers may form a flit of their own, written while the
+-- pair of ready and active levels is false, so no credit pays for it.
+procedure WriteFiller();
+begin
+  if receiver.message_open then
+    if receiver.count = BUFFER_FLITS + 1 then
+      error "receive buffer overflow by a filler flit";
+    endif;
+    receiver.count := receiver.count + 1;
+    alias e: receiver.entry[receiver.count] do
+      e.kind := MESSAGE_FLIT;
+      e.complete := true;
+      e.taken := false;
+      e.cut := true;
+      e.filler := true;
+    end;
+    receiver.message_open := false;
   endif;
 end;
 
@@ -308,6 +347,7 @@ procedure ResetReceiver();
 begin
   LowerReady();
   receiver.cut_pending := false;
+  receiver.message_open := false;
   receiver.count := 0;
   undefine receiver.entry;
 end;
@@ -361,6 +401,7 @@ ruleset start: LoopName do
     receiver.active_view := false;
     receiver.issuing := false;
     receiver.cut_pending := false;
+    receiver.message_open := false;
     receiver.owed := 0;
     receiver.count := 0;
     undefine receiver.entry;
@@ -401,7 +442,11 @@ begin
     error "free space issued while a flit is open";
   endif;
   receiver.issuing := true;
-  receiver.owed := BUFFER_FLITS - receiver.count;
+  if BUG = BUG_REISSUE_NOT_BELOW_ZERO & receiver.count > BUFFER_FLITS then
+    receiver.owed := 0;
+  else
+    receiver.owed := BUFFER_FLITS - receiver.count;
+  endif;
 end;
 
 rule "receiver sends a credit"
@@ -464,6 +509,7 @@ begin
       if HasOpenFlit() then
         CloseOpenFlit(true);
       endif;
+      WriteFiller();
     elsif BUG = BUG_CUT_BEFORE_DATA & loop = CROSSBAR_TO_US then
       StopIssuing();
       if receiver.ready & HasOpenFlit() then
@@ -481,8 +527,11 @@ rule "receiver cuts the sender's open flit"
   receiver.cut_pending & data_wire.count = 0
 ==>
 begin
-  if receiver.ready & HasOpenFlit() then
-    CloseOpenFlit(true);
+  if receiver.ready then
+    if HasOpenFlit() then
+      CloseOpenFlit(true);
+    endif;
+    WriteFiller();
   endif;
   receiver.cut_pending := false;
 end;
@@ -529,7 +578,7 @@ begin
     if HasOpenFlit() then
       error "head inside an open flit";
     endif;
-    if receiver.count = BUFFER_FLITS then
+    if receiver.count - Fillers() = BUFFER_FLITS | receiver.count = BUFFER_FLITS + 1 then
       error "receive buffer overflow";
     endif;
     receiver.count := receiver.count + 1;
@@ -538,8 +587,18 @@ begin
       e.complete := false;
       e.taken := false;
       e.cut := false;
+      e.filler := false;
     end;
   endif;
+end;
+
+-- A message of the open flit may still owe slots when a cut comes, also after its flit has ended.
+rule "a flit leaves a message open"
+  WeReceive() & HasOpenFlit() & receiver.entry[receiver.count].kind = MESSAGE_FLIT
+  & !receiver.message_open
+==>
+begin
+  receiver.message_open := true;
 end;
 
 -- DRAIN
@@ -621,6 +680,7 @@ begin
     if HasOpenFlit() then
       CloseOpenFlit(true);
     endif;
+    WriteFiller();
   else
     sender.credits := 0;
   endif;
@@ -665,8 +725,9 @@ begin
 end;
 
 -- PROPERTIES
+-- A filler flit takes buffer space that no credit paid for, so it is left out here.
 invariant "no credit duplicated"
-  Held() <= BUFFER_FLITS;
+  Held() - Fillers() <= BUFFER_FLITS;
 
 invariant "no credit lost"
   Settled() -> Held() = BUFFER_FLITS;

@@ -16,6 +16,7 @@ module frm_lane_aligner
   input  logic         lane_reset_a,
   input  logic         lane_reset_b,
   input  logic         link_active,
+  input  logic         init_done,
   output logic         chunk_valid,
   output logic [511:0] chunk_data,
   output logic [7:0]   chunk_kinds,
@@ -34,21 +35,33 @@ module frm_lane_aligner
   endfunction
 
   // RECOVERY
-  // Receive ready stays low from a lane reset (or an inactive link) until both FIFOs
-  // have been empty for one credit round trip after it ends.
+  // Receive ready stays low from a lane reset, an inactive link or an alignment error until
+  // both FIFOs have been empty for one credit round trip after it ends. The error enters
+  // through the register, because pairing itself depends on discard.
   logic                  stop;
+  logic                  misaligned;
+  logic                  initializing;
   logic                  recovering;
   logic [QUIET_BITS-1:0] quiet;
   logic                  discard;
 
   assign stop = lane_reset_a | lane_reset_b | ~link_active;
-  assign discard = stop | recovering;
+  assign discard = stop | recovering | initializing;
+
+  // Receive ready is low during the table init, so nothing may be paired then either.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      initializing <= 1'b1;
+    end else begin
+      initializing <= ~init_done;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       recovering <= 1'b1;
       quiet <= '0;
-    end else if (stop) begin
+    end else if (stop | misaligned) begin
       recovering <= 1'b1;
       quiet <= '0;
     end else if (recovering) begin
@@ -75,6 +88,7 @@ module frm_lane_aligner
   assign pair = a_valid & b_valid & ~discard;
   assign match = a_side[LANE_START +: 6] == b_side[LANE_START +: 6];
   assign load = pair & match;
+  assign misaligned = pair & ~match;
   assign a_pop = discard ? a_valid : pair;
   assign b_pop = discard ? b_valid : pair;
 
@@ -99,7 +113,7 @@ module frm_lane_aligner
       dropped_headers <= '0;
     end else begin
       chunk_valid <= load;
-      align_error <= pair & ~match;
+      align_error <= misaligned;
       dropped_headers <= drop_count;
     end
   end

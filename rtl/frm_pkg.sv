@@ -43,6 +43,7 @@ package frm_pkg;
   parameter int LANE_CREDIT = 11;
   parameter int LANE_READY = 12;
   parameter int LANE_ACTIVE = 13;
+  parameter int LANE_POISON = 14;
 
   // CROSSBAR SIDEBAND
   parameter int XBAR_START = 0;

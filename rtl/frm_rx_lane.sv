@@ -80,15 +80,19 @@ module frm_rx_lane
   endfunction
 
   // RESETS
-  logic lane_reset_rx;
+  // The lane reset reaches both domains through plain synchronizers, asserted and released on
+  // clock edges. It gates the capture valid bit, the pops and the chunk gate, whose pointers and
+  // registers it does not reset, so a change between edges could leave them apart.
+  logic lane_running_rx;
+  logic lane_running_core;
   logic core_reset_rx;
   logic write_hold;
 
-  frm_reset_sync u_lane_reset_rx (
-    .clk       (rx_clk),
-    .rst_n_in  (rx_rst_n),
-    .test_mode (test_mode),
-    .rst       (lane_reset_rx)
+  frm_sync u_lane_reset_rx (
+    .clk (rx_clk),
+    .rst (core_reset_rx),
+    .d   (rx_rst_n),
+    .q   (lane_running_rx)
   );
 
   frm_reset_sync u_core_reset_rx (
@@ -98,16 +102,18 @@ module frm_rx_lane
     .rst       (core_reset_rx)
   );
 
-  frm_reset_sync u_lane_reset_core (
-    .clk       (clk),
-    .rst_n_in  (rx_rst_n),
-    .test_mode (test_mode),
-    .rst       (lane_reset)
+  frm_sync u_lane_reset_core (
+    .clk (clk),
+    .rst (rst),
+    .d   (rx_rst_n),
+    .q   (lane_running_core)
   );
+
+  assign lane_reset = ~lane_running_core;
 
   // A lane reset only stops writes. The pointers belong to core's reset, so they never jump
   // while the other side runs, and the aligner drains and counts what the FIFO still holds.
-  assign write_hold = lane_reset_rx | core_reset_rx;
+  assign write_hold = ~lane_running_rx | core_reset_rx;
 
   // CAPTURE
   logic [255:0]         capture_data;

@@ -10,6 +10,7 @@ module frm_tx_lane
   input  logic         start,
   input  logic [1:0]   number,
   input  logic [3:0]   kinds,
+  input  logic         poison,
   input  logic         credit,
   input  logic         ready,
   input  logic         active,
@@ -28,7 +29,7 @@ module frm_tx_lane
 
   // SIDEBAND, LOADED EVERY CYCLE
   logic [2:0]  sequence_count;
-  logic [13:0] side;
+  logic [14:0] side;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,6 +47,7 @@ module frm_tx_lane
       side[LANE_CREDIT] <= credit;
       side[LANE_READY] <= ready;
       side[LANE_ACTIVE] <= active;
+      side[LANE_POISON] <= valid & poison;
     end
   end
 
@@ -68,6 +70,6 @@ module frm_tx_lane
     end
   end
 
-  assign tx_data = {2'b00, side, launch_data};
+  assign tx_data = {1'b0, side, launch_data};
 
 endmodule

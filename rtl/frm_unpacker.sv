@@ -12,6 +12,7 @@ module frm_unpacker
   input  logic [7:0]   chunk_kinds,
   input  logic         chunk_start,
   input  logic [1:0]   chunk_number,
+  input  logic         chunk_poison,
   input  logic         cut,
   output logic         bc_valid,
   output logic [511:0] bc_data,
@@ -45,9 +46,11 @@ module frm_unpacker
   logic         need_extension;  // host-ward long header still waiting for its extension
   logic [1:0]   carry_count;
   logic         mark_pending;    // the carried slots end a flit
+  logic [1:0]   unmarked;        // buffered chunks written since the last flit-end mark
   logic [127:0] carry_data [3];
   logic [1:0]   carry_kind [3];
   logic [1:0]   carry_size [3];
+  logic         carry_poison [3];
 
   // CHUNK ACCEPTANCE
   // Chunks of a flit are taken in order only, so the slots of a cut flit that arrive later
@@ -74,6 +77,15 @@ module frm_unpacker
   assign complete = cut & (carry_count == 2'd0) & ((owed != 3'd0) | flit_open);
   assign complete_last = complete & (owed <= 3'd4);
 
+  // A credit pays for four buffered chunks, so a chunk of fillers that is the fourth of a cut
+  // flit closes it. Fillers left over, or fillers for a flit that has already ended, form a flit
+  // of their own with its own mark.
+  logic fourth;
+  logic complete_mark;
+
+  assign fourth = unmarked == 2'd3;
+  assign complete_mark = complete & (complete_last | (flit_open & fourth));
+
   // INPUT SLOTS
   // Positions are counted from the raw kinds while acceptance settles, and acceptance gates
   // the counts and selects last, because it is the slowest input of the packing.
@@ -82,7 +94,7 @@ module frm_unpacker
   logic [3:0]      occupied;
   logic [3:0][1:0] in_kind;
   logic [3:0][1:0] in_size;
-  logic [3:0]      in_filler;
+  logic [3:0]      in_poison;
 
   assign take = accept | complete;
 
@@ -92,11 +104,11 @@ module frm_unpacker
       if (complete) begin
         occupied[i] = 3'(i) < fill;
         in_kind[i] = (i == 0 && need_extension) ? KIND_EXTENSION : KIND_DATA;
-        in_filler[i] = 1'b1;
+        in_poison[i] = 1'b1;
       end else begin
         occupied[i] = chunk_kinds[2*i +: 2] != KIND_EMPTY;
         in_kind[i] = chunk_kinds[2*i +: 2];
-        in_filler[i] = 1'b0;
+        in_poison[i] = chunk_poison;
       end
       in_size[i] = output_size(in_kind[i], chunk_data[128*i +: 3]);
     end
@@ -129,7 +141,7 @@ module frm_unpacker
   assign in_count = take ? occupied_count : 3'd0;
   assign total = 3'(carry_count) + in_count;
   assign flush = ~|real_slot;
-  assign flit_end = (accept & (chunk_number == 2'd3)) | (complete_last & flit_open);
+  assign flit_end = (accept & (chunk_number == 2'd3)) | complete_mark;
   assign emit_full = total >= 3'd4;
   assign emit_partial = ~emit_full & (total != 3'd0) & flush;
   assign emit_empty = (total == 3'd0) & flit_end;
@@ -176,7 +188,7 @@ module frm_unpacker
   logic [3:0][127:0] out_data;
   logic [3:0][1:0]   out_kind;
   logic [3:0][1:0]   out_size;
-  logic [3:0]        out_filler;
+  logic [3:0]        out_poison;
   logic [2:0]        out_headers;
   logic [3:0]        out_total;
   logic [31:0]       out_desc;
@@ -185,11 +197,12 @@ module frm_unpacker
     out_data = '0;
     out_kind = '0;
     out_size = '0;
-    out_filler = '0;
+    out_poison = '0;
     for (int j = 0; j < 3; j++) begin
       out_data[j] = {128{out_from_carry[j]}} & carry_data[j];
       out_kind[j] = {2{out_from_carry[j]}} & carry_kind[j];
       out_size[j] = {2{out_from_carry[j]}} & carry_size[j];
+      out_poison[j] = out_from_carry[j] & carry_poison[j];
     end
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < 4; i++) begin
@@ -197,7 +210,7 @@ module frm_unpacker
                     | ({128{out_from_input[j][i] & real_slot[i]}} & chunk_data[128*i +: 128]);
         out_kind[j] = out_kind[j] | ({2{out_from_input[j][i]}} & in_kind[i]);
         out_size[j] = out_size[j] | ({2{out_from_input[j][i]}} & in_size[i]);
-        out_filler[j] = out_filler[j] | (out_from_input[j][i] & in_filler[i]);
+        out_poison[j] = out_poison[j] | (out_from_input[j][i] & in_poison[i]);
       end
     end
   end
@@ -219,7 +232,7 @@ module frm_unpacker
     out_desc[DESC_COUNT_LSB +: 3] = out_count;
     out_desc[DESC_MESSAGES_LSB +: 3] = out_headers;
     out_desc[DESC_TOTAL_LSB +: 4] = out_total;
-    out_desc[DESC_POISON] = |out_filler;
+    out_desc[DESC_POISON] = |out_poison;
   end
 
   logic out_clk;
@@ -244,16 +257,19 @@ module frm_unpacker
     logic [127:0] next_data;
     logic [1:0]   next_kind;
     logic [1:0]   next_size;
+    logic         next_poison;
 
     always_comb begin
       next_data = '0;
       next_kind = '0;
       next_size = '0;
+      next_poison = 1'b0;
       for (int i = 0; i < 4; i++) begin
         next_data = next_data
                   | ({128{carry_from_input[k][i] & real_slot[i]}} & chunk_data[128*i +: 128]);
         next_kind = next_kind | ({2{carry_from_input[k][i]}} & in_kind[i]);
         next_size = next_size | ({2{carry_from_input[k][i]}} & in_size[i]);
+        next_poison = next_poison | (carry_from_input[k][i] & in_poison[i]);
       end
     end
 
@@ -267,16 +283,19 @@ module frm_unpacker
     logic [127:0] held_data;
     logic [1:0]   held_kind;
     logic [1:0]   held_size;
+    logic         held_poison;
 
     always_ff @(posedge carry_clk) begin
       held_data <= next_data;
       held_kind <= next_kind;
       held_size <= next_size;
+      held_poison <= next_poison;
     end
 
     assign carry_data[k] = held_data;
     assign carry_kind[k] = held_kind;
     assign carry_size[k] = held_size;
+    assign carry_poison[k] = held_poison;
   end
 
   // MESSAGE TRACKING
@@ -319,18 +338,22 @@ module frm_unpacker
       need_extension <= 1'b0;
       carry_count <= '0;
       mark_pending <= 1'b0;
+      unmarked <= '0;
       bc_valid <= 1'b0;
       cut_message <= 1'b0;
     end else begin
       if (accept) begin
         position <= chunk_number + 2'd1;
-      end else if (complete_last) begin
+      end else if (complete_mark) begin
         position <= '0;
       end
       remaining <= remaining_next;
       need_extension <= need_extension_next;
       carry_count <= carry_next[1:0];
       mark_pending <= mark_pending_next;
+      if (emit) begin
+        unmarked <= mark ? 2'd0 : unmarked + 2'd1;
+      end
       bc_valid <= emit;
       cut_message <= complete_last & (owed != 3'd0);
     end
@@ -350,6 +373,8 @@ module frm_unpacker
     if (reset_seen && !rst) begin
       assert (!(mark_pending && flit_end));
       assert (!mark_pending || carry_count != 2'd0);
+      assert (!(emit && !mark && fourth));
+      assert (!(accept && first_chunk && flit_open));
     end
   end
 

@@ -16,6 +16,7 @@ module frm_xbar_in
   output logic [7:0]   out_kinds,
   output logic         out_start,
   output logic [1:0]   out_number,
+  output logic         out_poison,
   output logic         partner_active,
 
   input  logic         credit,
@@ -31,6 +32,8 @@ module frm_xbar_in
     out_data <= xbi_data;
   end
 
+  // A chunk is taken only if our ready was high at the pins in its cycle, so the rest of a flit
+  // that the crossbar started before it saw ready fall is dropped here.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -38,7 +41,7 @@ module frm_xbar_in
       xbi_credit <= 1'b0;
       xbi_ready <= 1'b0;
     end else begin
-      out_valid <= xbi_valid;
+      out_valid <= xbi_valid & xbi_ready;
       side <= xbi_side;
       xbi_credit <= credit;
       xbi_ready <= ready;
@@ -49,6 +52,7 @@ module frm_xbar_in
   assign out_start = side[XBAR_START];
   assign out_number = side[XBAR_CHUNK_LSB +: 2];
   assign out_kinds = side[XBAR_KINDS_LSB +: 8];
+  assign out_poison = side[XBAR_POISON];
   assign partner_active = side[XBAR_ACTIVE];
 
 endmodule

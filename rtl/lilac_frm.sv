@@ -164,6 +164,7 @@ module lilac_frm
     .lane_reset_a    (lane_a_reset),
     .lane_reset_b    (lane_b_reset),
     .link_active     (link_active),
+    .init_done       (init_done),
     .chunk_valid     (chunk_valid),
     .chunk_data      (chunk_data),
     .chunk_kinds     (chunk_kinds),
@@ -191,6 +192,7 @@ module lilac_frm
     .chunk_kinds  (chunk_kinds),
     .chunk_start  (chunk_start),
     .chunk_number (chunk_number),
+    .chunk_poison (1'b0),
     .cut          (receive_cut),
     .bc_valid     (forward_bc_valid),
     .bc_data      (forward_bc_data),
@@ -379,6 +381,7 @@ module lilac_frm
   logic [7:0]   xbi_chunk_kinds;
   logic         xbi_chunk_start;
   logic [1:0]   xbi_chunk_number;
+  logic         xbi_chunk_poison;
   logic         xbar_active;
   logic         xbi_return_credit;
   logic         xbi_return_ready;
@@ -396,6 +399,7 @@ module lilac_frm
     .out_kinds      (xbi_chunk_kinds),
     .out_start      (xbi_chunk_start),
     .out_number     (xbi_chunk_number),
+    .out_poison     (xbi_chunk_poison),
     .partner_active (xbar_active),
     .credit         (xbi_return_credit),
     .ready          (xbi_return_ready)
@@ -416,6 +420,7 @@ module lilac_frm
     .chunk_kinds  (xbi_chunk_kinds),
     .chunk_start  (xbi_chunk_start),
     .chunk_number (xbi_chunk_number),
+    .chunk_poison (xbi_chunk_poison),
     .cut          (~xbar_active),
     .bc_valid     (reverse_bc_valid),
     .bc_data      (reverse_bc_data),
@@ -539,6 +544,7 @@ module lilac_frm
     .start   (reverse_out_start),
     .number  (reverse_out_number),
     .kinds   (reverse_out_kinds[3:0]),
+    .poison  (reverse_out_poison),
     .credit  (receive_credit),
     .ready   (receive_ready),
     .active  (init_done),
@@ -555,6 +561,7 @@ module lilac_frm
     .start   (reverse_out_start),
     .number  (reverse_out_number),
     .kinds   (reverse_out_kinds[7:4]),
+    .poison  (reverse_out_poison),
     .credit  (1'b0),
     .ready   (1'b0),
     .active  (1'b0),

@@ -58,18 +58,23 @@ reason = "FIFO words and the register port's held fields, read only once a synch
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "rx_a_rst_n", "rx_b_rst_n", "mgmt_rst_n"]
-reason = "reset pins, asserted asynchronously and released through a reset synchronizer in each domain they reach"
+from = ["core_rst_n", "mgmt_rst_n"]
+reason = "core and register port resets, asserted asynchronously into flops that they clear themselves or whose contents nothing reads before the release, and released through a reset synchronizer in each domain they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rx_a_rst_n", "rx_b_rst_n"]
+reason = "lane resets, each into a two-flop synchronizer in its lane's domain and in core, so they are asserted and released on clock edges"
 
 # SPARE AND IGNORED PINS
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "rx_a_data[270]", "rx_a_data[271]", "rx_b_data[267]", "rx_b_data[268]",
-         "rx_b_data[269]", "rx_b_data[270]", "rx_b_data[271]", "xbi_side[11]", "xbi_side[13]", "xbi_side[14]",
-         "xbi_side[15]"]
-reason = "register addresses are word aligned; spare sideband bits, lane B's credit, ready and active bits and the host-ward poison bit are ignored by the interface"
+         "rx_b_data[269]", "rx_b_data[270]", "rx_b_data[271]", "xbi_side[13]", "xbi_side[14]", "xbi_side[15]"]
+reason = "register addresses are word aligned; bits 14 and 15 of the receive lane sideband, lane B's credit, ready and active bits and the crossbar's spare sideband bits are ignored by the interface"
 
 [[allow]]
 what = "constant_output"
-names = ["tx_a_data[270]", "tx_a_data[271]", "tx_b_data[270]", "tx_b_data[271]"]
-reason = "spare sideband bits of the transmit lanes, driven 0 by the interface"
+names = ["tx_a_data[271]", "tx_b_data[271]"]
+reason = "spare sideband bit 15 of the transmit lanes, driven 0 by the interface"
