@@ -35,11 +35,18 @@ set_max_delay -ignore_clock_latency -from [get_clocks core] -to [get_clocks mgmt
 set_false_path -hold -from [get_clocks core] -to [get_clocks mgmt]
 
 # RESETS
-# Resets are asserted asynchronously and released through a synchronizer in every domain that
-# they reach, so they have no clock of their own and only a bound.
+# The core and register port resets are asserted asynchronously and released through a reset
+# synchronizer, and the lane resets pass two-flop synchronizers, so none has a clock of its own,
+# only a bound.
 set resets [get_ports {core_rst_n rx_a_rst_n rx_b_rst_n mgmt_rst_n}]
 set_max_delay -ignore_clock_latency -from $resets $crossing_bound
 set_false_path -hold -from $resets
+
+# A lane reset reaches the data pin of each synchronizer's first stage, where no clocked path
+# ends. The input delay on the lane's own clock gives those paths a start, and the bound above
+# still sets their limit, since the link layer may change the reset at any time.
+set_input_delay 0 -clock rx_a [get_ports rx_a_rst_n]
+set_input_delay 0 -clock rx_b [get_ports rx_b_rst_n]
 
 # SCAN PORTS
 # Every chain stays inside one clock domain, so each scan port is timed against the clock of

@@ -103,13 +103,18 @@ if {$unclocked > 0} {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A flop whose data comes straight from a flop of another domain is the first
-# stage of a synchronizer. A chain must never end there, because its scan
-# output would then carry a crossing.
+# A flop whose data comes straight from a flop of another domain, or from a
+# reset port, is the first stage of a synchronizer. A chain must never end
+# there, because its scan output would then carry a crossing.
 proc data_source {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[string match "*_rst_n" [$bterm getName]]} {
+          return "reset_port"
+        }
+      }
       return ""
     }
     set inst [$driver getInst]
@@ -136,7 +141,9 @@ dict for {domain members} $flops {
 set first_stage [dict create]
 dict for {inst domain} $flop_domain {
   set source [data_source [[$inst findITerm D] getNet]]
-  if {$source ne "" && [dict exists $flop_domain $source] && [dict get $flop_domain $source] ne $domain} {
+  if {$source eq "reset_port"} {
+    dict set first_stage $inst 1
+  } elseif {$source ne "" && [dict exists $flop_domain $source] && [dict get $flop_domain $source] ne $domain} {
     dict set first_stage $inst 1
   }
 }

@@ -857,7 +857,8 @@ foreach lane {tx_a tx_b} {
     while {$pin_driver ne "" && [string match BUF* [[$pin_driver getMaster] getName]]} {
       set pin_inner [[$pin_driver findITerm A] getNet]
       set pin_source [driver_inst $pin_inner]
-      if {$pin_source eq "" || [llength [$pin_inner getITerms]] != 2 || [llength [$pin_inner getBTerms]] != 0} {
+      if {$pin_source eq "" || [llength [$pin_inner getITerms]] != 2 || [llength [$pin_inner getBTerms]] != 0
+          || [string match TIE* [[$pin_source getMaster] getName]]} {
         break
       }
       set pin_output [$pin_source findITerm Y]
