@@ -100,6 +100,10 @@ and its owner should confirm them.
 * The forwarded receive clocks (``rx_a_clk``, ``rx_b_clk``) keep running through a lane reset, so
   the side channel and the lane's reset synchronizer keep their clock.
 * The link layer starts both lane sequences at 0 each time our receive ready rises.
+* A lane reset stays asserted for at least two cycles of its lane's clock and of core, so that
+  the synchronizers in the lane's domain and in core both see it.
+* Our transmit lanes carry poison on sideband bit 14 of both lanes, set with every chunk that
+  holds a filler data slot or a slot buffered together with one.
 * Lane B may lead or trail lane A by up to three cycles at our pins.
 * Once our receive ready falls at its pins, the link layer starts no new flit after 23 cycles.
   Our 32-cycle recovery covers that plus our own 9 cycles.
@@ -185,8 +189,10 @@ of setup and of hold at our pins. The Lane report document gives every lane and 
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a two-flop synchronizer in each
-domain that it reaches, so its domain clock must run for two edges after the release. No order
+The core and register port resets are asserted asynchronously and released through a two-flop
+synchronizer in each domain that they reach, so the domain clock must run for two edges after
+the release. A lane reset passes a two-flop synchronizer in its lane's domain and in core, for
+its assertion as well as its release, so it must last at least two cycles. No order
 between the resets is needed, and each may come alone at any time. No port accepts a transfer
 while the logic behind it is in reset.
 
@@ -205,9 +211,10 @@ while the logic behind it is in reset.
        throughout.
    * - ``rx_a_rst_n``, ``rx_b_rst_n``
      - the lane's own, core
-     - The lane's capture flops and FIFO write side are held. Our receive ready falls within four
-       core cycles of the assertion and rises once the reset has ended and both lane FIFOs have
-       stayed empty for 32 core cycles. The forwarded receive clock must keep running.
+     - The lane's capture valid bit and FIFO write side are held from the third edge of its clock
+       after the assertion. Our receive ready falls within six core cycles of the assertion and
+       rises once the reset has ended and both lane FIFOs have stayed empty for the 32 core
+       cycles after it. The forwarded receive clock must keep running.
    * - ``mgmt_rst_n``
      - mgmt
      - The register port's mgmt side is cleared and ``reg_ack`` falls. An access that core has
@@ -215,8 +222,9 @@ while the logic behind it is in reset.
 
 At power-up the top holds all four resets low while the clocks start and may then release them in
 any order. The block is ready for traffic when the core table init has ended (our ready and
-active levels rise) and neither lane is in reset. With ``test_mode`` high every synchronizer
-passes its reset port straight through, so scan controls the resets.
+active levels rise) and neither lane is in reset. With ``test_mode`` high the core and register
+port reset synchronizers pass their ports straight through, so scan controls those resets. The
+lane reset synchronizers are scan flops.
 
 Port budgets
 ------------

@@ -180,9 +180,11 @@ with chunk numbers 0 to 3 in that order. Every slot has a kind:
      - data
 
 A message is a header slot (plus an extension slot in PBR long form)
-followed by its data slots, in order. The data slots of a message may sit in
-later chunks and later flits than its header. Slots of different messages are
-never interleaved.
+followed by its data slots, in order. Empty slots may sit anywhere in a host
+flit, also inside a message. The data slots of a message may sit in later
+chunks and later flits than its header. Slots of different messages are never
+interleaved. The data of an empty slot, and every bit of a cycle without a
+chunk other than the levels and credits, are ignored.
 
 Channels
 ~~~~~~~~
@@ -312,29 +314,42 @@ Lane sideband, ``data[271:256]`` (bit n below is ``data[256+n]``):
    * - 13
      - active
      - lane A only: sender active level for this direction
-   * - [15:14]
+   * - 14
+     - poison
+     - transmit lanes, both lanes: the chunk holds a filler data slot, or a
+       slot buffered together with one. Receive lanes: driven 0, ignored
+   * - 15
      - spare
      - driven 0, ignored
 
 Bits 11 to 13 of lane A are valid in every cycle, with or without a chunk.
 They are 0 on lane B. Sideband bits other than 11 to 13 are ignored in a cycle
-whose valid bit is 0.
+whose valid bit is 0, and our bit 14 is then 0.
 
 From the second core edge after ``core_rst_n`` is asserted until our first
 chunk after its release, every bit of ``tx_a_data`` and ``tx_b_data`` is 0,
 except bits 11 to 13 of the lane A sideband.
 
 Both halves of one chunk carry the same chunk number and start of flit, and
-the same lane sequence. The link layer starts both lane sequences at 0 when
+the same lane sequence, and on our transmit lanes the same poison bit. The link layer starts both lane sequences at 0 when
 our receive ready rises. Our transmit lane sequences start at 0 after a core
 reset and then run on, and the two transmit lanes always carry the same value.
 
-The chunks of a flit must arrive in order. A start of flit is always taken. A
+The chunks of a flit must arrive in order, with or without idle cycles
+between them. A start of flit is always taken. A
 chunk whose number is not the next one of the open flit is dropped without a
 count, which is also how the rest of a flit cut by a lane reset disappears. Lane B may lead or trail lane A by up to three
 cycles (the lane skew we accept). A half chunk whose partner arrives with
-another lane sequence is an alignment error: both halves are dropped and
-counted in ALIGN_ERRORS.
+another start of flit, chunk number or lane sequence is an alignment error.
+Both halves are dropped and counted in ALIGN_ERRORS, not in DROP_COUNT, and
+the error starts the same recovery as a lane reset (see Lane reset handling).
+Pairs dropped during a recovery are not compared and not counted in
+ALIGN_ERRORS. Our receive ready
+falls within eight core cycles of the rx edge that captures the later half,
+and every half chunk is dropped until ready rises again, with its header
+slots counted in DROP_COUNT. The open flit is closed as a cut flit, its open
+message is completed with filler data slots and counted in CUT_COUNT, and the
+link layer restarts both lane sequences at 0 when our ready rises.
 
 The forwarded receive clocks run at all times, through a lane reset too.
 
@@ -370,7 +385,9 @@ time we need to complete a message cut by it. Crossbar sideband:
      -
    * - 11
      - poison
-     - the chunk holds a filler data slot, or a slot buffered together with one
+     - the chunk holds a filler data slot, or a slot buffered together with
+       one. On ``xbi`` every slot keeps it, and every chunk on the transmit
+       lanes that holds such a slot carries poison
    * - 12
      - active
      - sender active level, valid in every cycle
@@ -379,7 +396,13 @@ time we need to complete a message cut by it. Crossbar sideband:
      - driven 0, ignored
 
 The chunks of one flit are sent in order, with chunk numbers 0 to 3, but not
-necessarily in consecutive cycles.
+necessarily in consecutive cycles. A chunk on ``xbi`` is taken only if our
+``xbi_ready`` was high at the pins in the same cycle. Chunks that arrive
+while it is low are dropped, so the rest of a flit that the crossbar started
+before it saw our ready fall is lost, and its next flit must start with
+chunk 0. On ``xbi`` a long header is followed
+directly by its extension, in the same flit, and empty slots may sit anywhere
+else.
 
 Flow control
 ------------
@@ -434,20 +457,27 @@ Rules for both ends of every direction:
   level are both high. Each time that pair becomes true, it sends one credit
   for every flit of free space in its buffer, and afterwards one credit for
   every flit that leaves its buffer. A credit that falls due while the pair is
-  false is not sent, since the next issue of free space covers it.
+  false is not sent, since the next issue of free space covers it. Our credits
+  may follow a fall of the sender's active level at our pins by up to three
+  core cycles, and a sender ignores credits while its active level is low.
 * A receiver closes a flit that is still open when its sender's active level
   falls, as a cut flit (see lane reset handling), so that flit returns its
   credit once it drains. While the link layer's active level is low our
   receive ready is low and both receive lanes are discarded, with the same
-  recovery as after a lane reset.
+  recovery as after a lane reset. Our receive ready falls within six core
+  cycles of the ``rx_a`` edge that captures the fall.
 * A partner holds its ready or active level low for at least 32 cycles (one
   credit round trip) once it has lowered it, starts no flit later than 23
   cycles after our ready level falls at its pins, and never sends a credit
   ahead of the rise of the ready level it belongs to (the same cycle is
   allowed).
-* Our receive buffers hold 32 flits each. A flit that is partly buffered,
-  such as a flit cut by a lane reset, occupies one flit until its last
-  buffered slot leaves, and then returns its credit.
+* Our receive buffers grant 32 flits each. A flit that is partly buffered,
+  such as a cut flit, occupies one flit until its last buffered slot leaves,
+  and then returns its credit. Filler slots that complete a message whose
+  flit has already ended, or that do not fit into the cut flit's four
+  buffered chunks, form a flit of their own, which no credit paid for. It
+  counts as buffered when free space is next issued, so that issue can be
+  smaller by one flit, or hold back the credit of the next flit that leaves.
 * Our transmit credit counters count up to 63 credits. A partner must not
   grant more.
 
@@ -481,15 +511,17 @@ Both directions repack messages into complete flits:
   chunks are sent until the flit ends. A message that arrives meanwhile takes
   the next chunk of the same flit.
 * Filler data slots (see lane resets) are all zeros, and their chunks carry
-  poison. Poison is kept per buffered chunk, so a chunk that holds only slots
+  poison (crossbar sideband bit 11 toward the fabric, bit 14 of both transmit
+  lanes toward the host). Poison is kept per buffered chunk, so a chunk that holds only slots
   buffered together with a filler slot carries it too.
 
 Registers
 ---------
 
 A register access is a four-phase handshake on ``mgmt_clk``. The requester
-sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
-``reg_req``, and holds them stable until ``reg_ack`` rises. ``reg_rdata`` is
+sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` in the same mgmt cycle as
+it raises ``reg_req``, or earlier, and holds them stable until ``reg_ack``
+rises. ``reg_rdata`` is
 valid while ``reg_ack`` is high. The requester then lowers ``reg_req``, and we
 lower ``reg_ack``. A new request may start once ``reg_ack`` is low.
 
@@ -550,13 +582,15 @@ lower ``reg_ack``. A new request may start once ``reg_ack`` is low.
      - CUT_COUNT
      - RC
      - 0
-     - fabric-ward messages completed with filler slots after a lane reset or
-       while the link layer was inactive
+     - fabric-ward messages completed with filler slots by the receive
+       recovery
    * - 0x0030
      - DROP_COUNT
      - RC
      - 0
-     - header slots in half chunks dropped by a lane reset or its recovery
+     - header slots in half chunks dropped by the receive recovery, whether a
+       lane reset, an alignment error, a fall of the link layer's active level
+       or a core reset started it
    * - 0x0034
      - DPID_MISMATCH
      - RC
@@ -566,15 +600,18 @@ lower ``reg_ack``. A new request may start once ``reg_ack`` is low.
      - ALIGN_ERRORS
      - RC
      - 0
-     - chunk pairs dropped for a lane sequence mismatch
+     - chunk pairs that failed alignment, each of which starts the receive
+       recovery
    * - 0x1000 + 4i
      - TABLE[i], i = 0 to 255
      - RW
      - 0
      - ID table entry i
 
-RC counters are 32 bits, wrap, and are cleared by a write of any value.
-Unmapped addresses read 0 and ignore writes, and are acknowledged.
+RC counters are 32 bits, wrap, and are cleared by a write of any value, and
+a read leaves them unchanged. Bits outside a register's field read 0 and
+ignore writes. Unmapped addresses read 0 and ignore writes, and are
+acknowledged.
 
 Table entry: [11:0] DPID, [12] valid, [31:13] tag.
 
@@ -599,13 +636,18 @@ whenever the message arrived. A table read returns the entry and also stalls
 lookup for one cycle. Seen at the ports, messages that arrived before a write
 may take the old or the new entry, but once one message has taken the new
 entry, every later message takes it too. A register write to ADDR_WINDOW,
-CID_BASE, DEFAULT_DPID or PORT_ID follows the same rule.
+CID_BASE, DEFAULT_DPID or PORT_ID follows the same rule. Each register and
+the table follow this rule on their own, so a message may take a newer
+PORT_ID than its table entry.
 
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a synchronizer
-in each domain it reaches. Each reset alone does the following.
+The core and register port resets are asserted asynchronously and released
+through a synchronizer in each domain they reach. A lane reset passes a
+two-flop synchronizer in its lane's domain and in core, so it acts on clock
+edges. It must stay asserted for at least two cycles of its lane's clock and of
+core. Each reset alone does the following.
 
 .. list-table::
    :header-rows: 1
@@ -615,20 +657,26 @@ in each domain it reaches. Each reset alone does the following.
    * - ``core_rst_n``
      - Clears all core logic, both flit buffers, every credit count and every
        register and counter to its reset value, and holds both receive FIFO
-       write sides in reset. While it is asserted and until the table init ends
-       (256 cycles after release), our ready levels (``tx_a`` bit 12,
+       write sides in reset. From the second core edge after ``core_rst_n`` is
+       asserted until the table init ends, our ready levels (``tx_a`` bit 12,
        ``xbi_ready``) and active levels (``tx_a`` bit 13, ``xbo_side`` bit 12)
-       are low, ``tx_a``, ``tx_b`` and ``xbo`` send no chunk, no credit is sent,
-       and no register request is acknowledged. The forwarded transmit clocks
+       are low, ``tx_a``, ``tx_b`` and ``xbo`` send no chunk, no credit is
+       sent on ``tx_a`` or ``xbi_credit``, and no register request is
+       acknowledged. Counted from the first core edge after the release, our
+       active levels rise at the 259th edge and our ready levels at the 260th
+       at the earliest. Our receive ready rises once the init has ended, the
+       link layer is active and both receive FIFOs have been empty for 32 core
+       cycles. The forwarded transmit clocks
        keep running. The init writes 0 to every table entry. Messages held
        inside are lost.
    * - ``rx_a_rst_n``
-     - Clears lane A's capture flops and FIFO write side. The lane A credit,
+     - Clears lane A's capture valid bit and FIFO write side from the third
+       ``rx_a`` edge after its assertion. The lane A credit,
        ready and active bits are not reset by it (they belong to core's reset).
        Receive handling as below.
    * - ``rx_b_rst_n``
-     - Clears lane B's capture flops and FIFO write side. Receive handling as
-       below.
+     - Clears lane B's capture valid bit and FIFO write side from the third
+       ``rx_b`` edge after its assertion. Receive handling as below.
    * - ``mgmt_rst_n``
      - Clears the register port's mgmt side and lowers ``reg_ack``. An access
        already taken by core completes in core, with its acknowledge lost; an
@@ -636,18 +684,24 @@ in each domain it reaches. Each reset alone does the following.
 
 Lane reset handling (either lane):
 
-* Our receive ready falls within four core cycles of the lane reset being
-  asserted, and stays low until the reset has ended and both lane FIFOs have
-  stayed empty for 32 core cycles (one credit round trip). Credits then
-  follow the flow-control rules, so exactly the free buffer space is granted.
-* Both lanes' half chunks are dropped from the assertion of the reset until
-  ready rises. Header slots in the half chunks that were received and then
-  dropped are counted in DROP_COUNT. Half chunks that arrive on a lane while
-  that lane is in reset are never received and are not counted.
+* Our receive ready falls within six core cycles of the lane reset being
+  asserted. A recovery that was just ending may still raise ready once in
+  those cycles. Ready stays low until the reset has ended and both lane FIFOs
+  have stayed empty for the 32 core cycles after it (one credit round trip).
+  Credits then follow the flow-control rules, so exactly the free buffer space
+  is granted.
+* Every half chunk captured after the assertion is dropped. Half chunks still
+  in the FIFOs are dropped from the second core edge after the assertion (the
+  third when it meets the synchronizer's setup window) until ready rises.
+  Header slots in the half chunks that were received and then dropped are
+  counted in DROP_COUNT. Half chunks that arrive on a lane from the third edge
+  of its clock after the assertion until the reset has ended are never
+  received and are not counted.
 * A message whose header has passed the unpacker but whose data slots are cut
   off is completed with filler data slots (all zeros, chunk poison set), and
   counted in CUT_COUNT. The cut flit occupies one flit of buffer space until
-  that message's last slot leaves the buffer, and then returns one credit.
+  that message's last slot leaves the buffer, and then returns one credit,
+  and a flit of its own fillers, as in Flow control, returns one more.
 
 Collisions
 ~~~~~~~~~~
@@ -681,7 +735,8 @@ Collisions
 Test mode
 ---------
 
-``test_mode`` high makes every reset synchronizer pass its reset port
-through directly, so scan controls resets. ``scan_en`` high shifts every scan
+``test_mode`` high makes the core and register port reset synchronizers
+pass their ports through directly, so scan controls those resets. The lane
+reset synchronizers are scan flops and have no bypass. ``scan_en`` high shifts every scan
 chain and opens every clock gate. In the shift mode every clock runs at 10 ns
 from its own port.
