@@ -265,9 +265,9 @@ CI_EARLY_CORES := 6 # the three corners of both modes at once
 # Each sign-off part prints its wall and user time.
 ci_timed = TIMEFORMAT='$@: %0R s wall, %0U s user'; time
 
-.PHONY: ci ci-function ci-early ci-floorplan ci-equivalence
+.PHONY: ci ci-function ci-early ci-floorplan ci-equivalence lane-reset-timing
 ci:
-	$(MAKE) --no-print-directory -k -j4 --output-sync=target ci-function ci-early ci-floorplan ci-equivalence
+	$(MAKE) --no-print-directory -k -j4 --output-sync=target ci-function ci-early ci-floorplan ci-equivalence lane-reset-timing
 
 ci-function:
 	$(ci_timed) signoff run $(CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
@@ -279,7 +279,10 @@ ci-floorplan: check-floorplan
 
 ci-equivalence: equivalence
 
+lane-reset-timing:
+	tb/run_lane_reset_timing.sh
+
 clean:
-	rm -rf $(BUILD) build/ci build/bench
+	rm -rf $(BUILD) build/ci build/bench build/probe
 
 FORCE:

@@ -93,7 +93,9 @@
       "+test=mgmt_reset",
       "+test=table_writes",
       "+test=directed",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=xbi_ready_low,align_error,lane_reset_phase",
+      "+test=filler_credit,tx_poison"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had taken no part in i
 the requirements and the plan. They worked concrete cases through it and reported each fault with
 the case that shows it. DR-1 to DR-19 come from that review. DR-20 to DR-23 come from a second
 reading of the plan, and each of them also fails a seeded bug in the credit loop model (Credit
-loop model, section Counterexamples). DR-24 and DR-25 came up during the design work, and DR-26 in the power recovery of release 1.1. The
-specification carries every fix, and DR-25 is open.
+loop model, section Counterexamples). DR-24 and DR-25 came up during the design work, DR-26 in the power recovery of release 1.1, and
+DR-27 to DR-31 in a reading of the release 1.2 design against the interface document, for release
+1.3. The specification carries every fix, and DR-25 is open.
 
 Bench runs are ``+test=NAME`` runs of ``tb/lilac_frm_tb.sv``. C1 to C9 are the credit loop
 model's counterexamples, which the ``counterexamples`` run replays.
@@ -218,3 +219,50 @@ model's counterexamples, which the ``counterexamples`` run replays.
        the enable low, so their function is unchanged.
      - every bench run, unchanged; equivalence of the placed netlist with the RTL; sign-off's
        workload power
+   * - DR-27
+     - serious
+     - A core reset in host-ward traffic, with the crossbar seeing our ``xbi_ready`` five cycles
+       late: the crossbar ends its open flit and sends two new flits under old credits while our
+       ready is low. The crossbar input leaves reset first and the classifier takes the second
+       new flit after the init, whose first slot is a data slot of a header in the first.
+     - A chunk on ``xbi`` is taken only if our ``xbi_ready`` was high at the pins in its cycle.
+       The aligner discards the receive lanes until the init has ended as well.
+     - ``xbi_ready_low``
+   * - DR-28
+     - serious
+     - A host flit whose chunk 1 has a wrong lane B sequence. The pair is counted in ALIGN_ERRORS
+       but the flit is never closed, so its credit is lost for good (32 such errors stop the
+       fabric-ward direction), and an open DRS message leaves with one data slot missing.
+     - An alignment error starts the receive recovery, which cuts and closes the open flit,
+       completes its message with filler slots and poison, and grants the free space again.
+     - ``align_error``; ``tb/unit/frm_unpacker_tb.sv``
+   * - DR-29
+     - serious
+     - Repeated lane resets after host flits that end in an RWD header whose data is due in the
+       next flit, with no crossbar credits: each cut writes filler slots that no flit credit
+       covers, and the forward buffer overflows after about 27 rounds. The reverse buffer
+       overflows the same way after crossbar cuts.
+     - Fillers after an ended flit, and a fifth filler chunk of a cut crossbar flit, form a flit
+       of their own with its own mark. It counts as buffered when free space is next granted,
+       and the owed count may start below zero. The buffer bound is 129 chunks against 130.
+     - ``filler_credit``; ``tb/unit/frm_credit_return_tb.sv``, ``tb/unit/frm_flit_buffer_tb.sv``;
+       credit loop model
+   * - DR-30
+     - serious
+     - Lane A holds a head entry while lane B has none, and ``rx_b_rst_n`` falls. Its synchronizer
+       in core cleared its stages asynchronously, so the reset reached lane A's pop, read index
+       and Gray code within the cycle and could leave them apart until a core reset. The write
+       hold in the lane's own domain reached its write pointer the same way.
+     - Each lane reset passes a two-flop synchronizer for its assertion too, in core and in its
+       lane's domain, and must last at least two cycles. Receive ready falls within six core
+       cycles of the assertion.
+     - ``lane_reset_phase`` (the aligner's lane reset inputs change only at core edges);
+       ``tb/unit/frm_rx_lane_tb.sv``
+   * - DR-31
+     - serious
+     - The crossbar lowers its active level inside a host-ward write, or sends a chunk with
+       poison set. The fillers reach the link layer as good data, because the transmit lanes
+       had no poison bit and ``xbi_side`` bit 11 was not read.
+     - Poison is kept per slot in the classifier and per window slot in the repack, and leaves on
+       sideband bit 14 of both transmit lanes.
+     - ``tx_poison``; ``tb/unit/frm_tx_lane_tb.sv``, ``tb/unit/frm_unpacker_tb.sv``
