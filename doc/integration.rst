@@ -9,8 +9,8 @@ register port, the resets, scan and ``core_clk`` are on the south edge. Every po
 is specified in the interface document (Lilac-FRM interface). These notes give what the chip
 around the block must provide and what it gets.
 
-Figures come from the routed layout of the release 1.2 run (a clean build of commit a06da43),
-its extraction and its sign-off run (run record Release 1.2 run), unless they name another run.
+Figures come from the routed layout of the release 1.3 run (a clean build of commit ab7faaa),
+its extraction and its sign-off run (run record Release 1.3 run), unless they name another run.
 The hand-off views of these notes were made from that same database.
 
 Outline
@@ -43,7 +43,7 @@ of every pin is in the abstract.
 
 .. pin table begin
 
-Coordinates are those of the routed layout of commit a06da43, in um from the southwest corner
+Coordinates are those of the routed layout of commit ab7faaa, in um from the southwest corner
 of the die. The notch's horizontal edge lies at y = 110.970 from x = 0 to 121.014, and
 its vertical edge at x = 121.014 from y = 110.970 to 201.690. Every pin is 0.024 um
 wide and reaches 0.5 um into the block from its edge.
@@ -136,26 +136,26 @@ Clocks
      - ``core_clk``
      - switch PLL
      - 888.9 ps
-     - 265.7 / 197.3 / 159.1
-     - 299.6 / 219.6 / 177.6
+     - 282.3 / 209.6 / 170.0
+     - 328.1 / 239.6 / 190.7
    * - rx_a
      - ``rx_a_clk``
      - forwarded by the link layer with lane A
      - 888.9 ps
-     - 127.5 / - / 82.4
-     - 127.2 / 98.6 / 84.1
+     - 129.9 / - / 84.1
+     - 130.2 / 101.1 / 86.2
    * - rx_b
      - ``rx_b_clk``
      - forwarded by the link layer with lane B
      - 888.9 ps
-     - 132.8 / - / 85.7
-     - 135.7 / 105.9 / 90.6
+     - 132.4 / - / 85.4
+     - 132.1 / 102.5 / 87.6
    * - mgmt
      - ``mgmt_clk``
      - board management
      - 10 ns
-     - 158.0 / - / 105.6
-     - 159.1 / - / 106.7
+     - 166.4 / - / 111.8
+     - 167.3 / - / 112.5
    * - tx_a, tx_b
      - ``tx_a_clk``, ``tx_b_clk`` (outputs)
      - core, through one clock gate and port buffer per lane
@@ -166,8 +166,8 @@ Clocks
 The core figures come from the clock report and the latest receive sinks from the lane report
 (every sink of the forwarded clock), timed without derates on the sign-off extraction. The
 receive and mgmt means, and the mgmt latest sink, come from the flow's own timing of the routed
-layout, which reports SS and FF only. The receive capture flops alone see 105.4 / 80.5 / 67.8 ps
-on lane A and 109.6 / 83.5 / 70.2 ps on lane B, about 20 ps before the rest of each lane, inside
+layout, which reports SS and FF only. The receive capture flops alone see 108.2 / 83.0 / 69.9 ps
+on lane A and 111.2 / 85.0 / 72.2 ps on lane B, about 20 ps before the rest of each lane, inside
 the port skew limit.
 
 * ``core_clk`` enters on the south edge between the forward buffer row and the tables. The
@@ -180,10 +180,10 @@ the port skew limit.
 
 The forwarded transmit clock is ``core_clk`` through the lane's always-enabled clock gate and port
 buffer. The launch flops of the lane hang on the same branch of the core tree, so data and clock
-leave together. The forwarded rising edge reaches ``tx_a_clk`` 332.8 to 353.0 ps after the core
-edge at ``core_clk`` at SS, 243.4 to 256.6 at TT and 193.3 to 203.1 at FF, and ``tx_b_clk`` 330.7
-to 351.2, 240.8 to 253.9 and 190.4 to 200.0 ps. Every data pin switches within 60 ps of that edge
-at our pins (measured -38.2 to +14.2 ps at SS on ``tx_a`` and -37.0 to +13.4 ps on ``tx_b``). The link layer captures on the falling edge, so it keeps T / 2 - 60 = 384 ps
+leave together. The forwarded rising edge reaches ``tx_a_clk`` 349.3 to 371.9 ps after the core
+edge at ``core_clk`` at SS, 255.8 to 270.8 at TT and 204.7 to 215.7 at FF, and ``tx_b_clk`` 348.4
+to 370.8, 255.0 to 269.8 and 204.0 to 214.8 ps. Every data pin switches within 60 ps of that edge
+at our pins (measured -37.4 to +17.4 ps at SS on ``tx_a`` and -37.2 to +16.7 ps on ``tx_b``). The link layer captures on the falling edge, so it keeps T / 2 - 60 = 384 ps
 of setup and of hold at our pins. The Lane report document gives every lane and corner.
 
 Resets
@@ -290,7 +290,7 @@ Crossbar
   receive buffer holds 32 flits, and our send counter takes at most 63 credits.
 * Ready is the receiver's level. While ``xbo_ready`` is low we clear our credits and start no
   flit, and we complete a flit that we have started. While our ``xbi_ready`` is low we accept
-  nothing.
+  nothing, so a flit whose chunk 0 reaches us then is dropped whole.
 * Active is the sender's level. Each time our ``xbo_side`` bit 12 rises, the crossbar must issue
   its free space again. Credits that reach us while that bit is low are ignored. Each time the
   crossbar's ``xbi_side`` bit 12 rises, we issue ours. The crossbar drives that bit from the same
@@ -299,13 +299,13 @@ Crossbar
   as the link layer does.
 * The chunks of one flit come in order but not necessarily in consecutive cycles.
 * Every crossbar port is registered at our east edge, and the port registers sit within 30 ps of
-  their mean clock arrival (-9.8 to +8.6 ps at SS, clock report).
+  their mean clock arrival (-11.6 to +5.9 ps at SS, clock report).
 
 Scan and test mode
 ------------------
 
 The block has 32 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain, so
-no lockup latch is needed. They hold 22,025 scan flops. After the clock trees each chain is
+no lockup latch is needed. They hold 22,065 scan flops. After the clock trees each chain is
 walked again by clock leaf, from the latest arrival to the earliest (specification, section
 Modes), so the order inside a chain follows the tree and not the placement alone.
 
@@ -317,26 +317,26 @@ Modes), so the order inside a chain follows the tree and not the placement alone
      - Length
    * - core
      - 1, 8, 10, 11, 13 to 18, 20 to 31
-     - 728 or 729
+     - 729 or 730
    * - rx_a
      - 0, 2 to 5
      - 593 or 594
    * - rx_b
      - 6, 7, 9, 12
-     - 738 or 739
+     - 739 or 740
    * - mgmt
      - 19
      - 85
 
 The ASAP7 scan flop has an inverted output only, so a chain with an odd number of inversions
-returns its data inverted. Chains 0, 2, 3, 4, 7, 9, 12, 16, 19, 24 and 31 invert. The pattern
+returns its data inverted. Chains 0, 1, 3, 6, 7, 9, 13, 17, 19, 23 and 27 invert. The pattern
 generator must read the netlist for this, since the order and the inversions change with each
 layout.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1 and every clock is pulsed from its own port
 at 10 ns. ``scan_en`` high also opens every clock gate, and ``test_mode`` high takes the reset
-synchronizers out of the path. In functional mode both are 0. A shift simulation of every chain
-passed on the routed netlist (803 cycles).
+synchronizers of the core and register port resets out of the path. In functional mode both are
+0. A shift simulation of every chain passed on the routed netlist (804 cycles).
 
 Power
 -----
@@ -427,8 +427,8 @@ check, and one with less is listed. The check also fails when a mode or corner h
 no check, when a slack file was written for another mode, corner or model, or when no arc was
 compared.
 
-On the views that ``make handoff`` built from the layout of the release 1.2 run (commit
-a06da43), all six models passed. The transmit data pins of the functional models are the only
+On the views that ``make handoff`` built from the layout of the release 1.3 run (commit
+ab7faaa), all six models passed. The transmit data pins of the functional models are the only
 arcs outside 2 ps.
 
 .. list-table::
@@ -438,36 +438,36 @@ arcs outside 2 ps.
      - Corner
      - Arcs compared
      - Largest difference, other arcs
-     - Transmit data pins (540), model less netlist
+     - Transmit data pins (542), model less netlist
    * - func
      - SS
-     - 4,568
-     - 0.61 ps
-     - -29.2 to -27.9 ps
+     - 4,574
+     - 1.12 ps
+     - -29.3 to -28.6 ps
    * - func
      - TT
-     - 4,568
-     - 0.45 ps
-     - -23.3 to -22.0 ps
+     - 4,574
+     - 0.61 ps
+     - -22.0 to -21.4 ps
    * - func
      - FF
-     - 4,568
-     - 0.39 ps
-     - -20.0 to -18.6 ps
+     - 4,574
+     - 0.44 ps
+     - -18.0 to -17.4 ps
    * - shift
      - SS
-     - 4,568
-     - 0.61 ps
+     - 4,574
+     - 1.13 ps
      - within 2 ps
    * - shift
      - TT
-     - 4,568
-     - 0.45 ps
+     - 4,574
+     - 0.61 ps
      - within 2 ps
    * - shift
      - FF
-     - 4,568
-     - 0.42 ps
+     - 4,574
+     - 0.44 ps
      - within 2 ps
 
 The functional model is pessimistic at the transmit data pins by the clock reconvergence
@@ -475,8 +475,8 @@ pessimism of the lane's shared clock path. A lane's launch flops and its forward
 the core tree from ``core_clk`` down to the lane's branch buffer (``tx_a_branch``,
 ``tx_b_branch``). The netlist's timing gives back the early and late spread of that shared part.
 On the release 1.1 layout the model's difference matched that credit within 0.5 ps; the credit
-below was measured there and not again on the release 1.2 layout, whose differences (above) lie
-within 0.4 ps of those of release 1.1.
+below was measured there and not again on the release 1.3 layout, whose differences (above) lie
+within 2.2 ps of it.
 
 .. list-table::
    :header-rows: 1
@@ -515,11 +515,12 @@ setup slack than the netlist.
 Open items
 ----------
 
-* Release 1.2 is the layout of commit a06da43 (run record Release 1.2 run). Against release 1.1
-  it keeps the outline, the pins, the clocks and the port timing; the scan chains' order and
-  inversions, the hold cells and the power figures changed.
+* Release 1.3 is the layout of commit ab7faaa (run record Release 1.3 run). Against release 1.2
+  it keeps the outline, the pins, the clocks and the port timing. Transmit sideband bit 14 now
+  carries poison, a lane reset must last two cycles, and the scan chains' order and inversions,
+  the hold cells and the power figures changed.
 * A top that times the transmit lanes through the functional timing model sees the window up to
-  29.5 ps tighter at SS (23.8 at TT, 20.5 at FF) than the netlist does, because the model cannot
+  29.3 ps tighter at SS (22.0 at TT, 18.0 at FF) than the netlist does, because the model cannot
   share the clock path of the launch flops and the forwarded clock (section Model check). The
   transmit window should be judged on the netlist with its SPEF, or taken from the lane report.
 * The link-layer rules above await the confirmation of the link layer's owner.
