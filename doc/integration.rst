@@ -367,8 +367,8 @@ M9 straps and the macros at the powers of the specification (64 mW in all), is a
 
 The top's grid, the bumps and the package share what is left. In release 1.0 the drop was 1.27%
 at the reverse descriptor queue; the SRAMs' clock gates took most of their Liberty pin power off
-the grid. On the workload at TT the block draws 78.6 mW (release 1.2 run), of which 64 mW is the
-SRAMs' stated power and 14.6 mW the cells' and the SRAM pins' power from the workload's activity
+the grid. On the workload at TT the block draws 78.71 mW (release 1.3 run), of which 64 mW is the
+SRAMs' stated power and 14.7 mW the cells' and the SRAM pins' power from the workload's activity
 (125.2 mW in release 1.0). The figure is static, with our M9 straps held at the supply, so the top's
 own drop to our M9 pins adds to it in full. Power and drop rest on the macros' stated powers
 (specification, section Power grid), since the SRAMs are black boxes to the analysis.

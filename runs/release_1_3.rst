@@ -4,7 +4,7 @@ Release 1.3 run
 One ``make release`` on a clean checkout of commit ab7faaa, with an empty ``build/`` and an empty
 HOME and the locked set beside it: synthesis, the layout stages and the GDS in about 8 minutes on
 8 threads, then the whole sign-off run in both modes under its release bars at ``-j 4``
-(still going when this record was first written), then the project's own checks. The routed DEF and netlist of this run are byte for
+(2 h 59 min, 10,716 s to its last check), then the project's own checks, 3 h 19 min in all. The routed DEF and netlist of this run are byte for
 byte those of the first layout of the run record Release 1.3 repairs, built in the project
 checkout from the same commit's inputs, on which ``make record`` had renewed ``runs/signoff.csv``
 and on which ``make handoff``, ``make lane-doc``, ``make pin-table``, ``make check-pin-table``,
@@ -14,14 +14,32 @@ and on which ``make handoff``, ``make lane-doc``, ``make pin-table``, ``make che
 Verdict
 -------
 
-No verdict yet. Every check that had ended had passed: lock, size, design, structure, equiv, rtl,
-crossings, lvs, placement, parasitics, electrical, slack, corners.
+``SIGNOFF PASS lilac_frm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``. Every check ran in both modes under the release bars, the lock against the locked set
+(with the planned size of 50,000 cells) and the record against ``runs/signoff.csv`` (20 of 20
+figures) included. The rows of ``signoff/pending`` name no check of this configuration, so
+sign-off leaves them to the project.
 
 Excerpts of the run's report (check, item, then its text; "..." marks a cut):
 
 .. code-block:: text
 
-   (with the verdict)
+   slack output_setup/func/SS: 0.01166 ns (at least 0), u_tx_lane_a.launch_data[26]$_DFF_P_/QN to tx_a_data[26]
+   slack hold/func/FF: 0.005266 ns (at least 0), u_forward_buffer.stage[281]$_DFF_P_/QN to u_forward_buffer.g_memory[1].u_memory.u_macro/wd_in[25]
+   clocks port_skew/func/SS/core: 0.012169 ns (at most 0.044445), u_aligner.chunk_data[69]$_DFF_P_/CLK at 0.2639, mean 0.2761; 0 of 1645 port registers over
+   clocks slew/func/TT: 34.519 ps (at most 60), u_rx_lane_b.u_lane_reset_rx.later$_DFF_P_/CLK; 0 of 22073 pins over
+   electrical slew/func/SS: 0 pins over; worst _071831_/B 0.302 ns (at most 0.32)
+   electrical capacitance/func/SS: 0 pins over; worst hold89918/Y 12.6 fF (at most 23.04)
+   power total: 78.71 mW on the run test=workload, mode func, corner TT
+   ir drop/VDD: 0.56014 % (at most 3), 3.92 mV at u_lookup.g_table[2].u_table.u_macro (222.762, 22.272)
+   coverage branches: 99.065 % (at least 90), 318 of 321 covered; ...
+   mutants all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside); ...
+   mutants: survivor 25 (all): rtl/frm_unpacker.sv:288: u_classifier.u_packer.g_carry[1].held_poison stuck at 0
+   drc: the deck ran on 131 of the die's 651 windows; --seed draws others
+   PASS  crossings    6 of 6 items passed, 1528 s
+   PASS  gatesim      24 of 24 items passed, 9289 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lilac_frm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures
 -------
@@ -43,19 +61,19 @@ Figures
      - 576, 515, 6,106
    * - Power on the workload at TT
      - 78.65 mW
-     - with the verdict mW
+     - 78.71 mW
    * - Setup slack at SS, TT, FF
      - +11.5, +17.9, +21.0 ps
-     - with the verdict
+     - +11.7, +19.5, +23.2 ps
    * - Hold slack at SS, TT, FF
      - +10.4, +13.8, +5.6 ps
-     - with the verdict
+     - +12.1, +11.9, +5.3 ps
    * - Worst signal slew at SS (limit 320 ps)
      - 253.6 ps
-     - with the verdict
+     - 302 ps, no swap
    * - Static drop, VDD and VSS
      - 0.56%, 0.57%
-     - with the verdict
+     - 0.56%, 0.57%
    * - Global route overflow, before and after repair
      - 17, 15 tracks
      - 18, 16 tracks
@@ -106,7 +124,8 @@ Own checks
      - pass (2,328 samples)
      - pass (2,328 samples, no unknown control value)
 
-Every own check passed at SS, TT and FF on the same layout (``make checks`` in the project checkout).
+Every check passed at SS, TT and FF, in the release run itself (``make release`` ends with
+``make checks``) and on the identical layout in the project checkout.
 
 Hand-off
 --------
@@ -118,6 +137,11 @@ data pins agree with the routed netlist and its SPEF within 1.12 ps at SS, 0.61 
 0.44 ps at FF. The functional models are 28.6 to 29.3 ps pessimistic at the transmit data pins at
 SS, 21.4 to 22.0 at TT and 17.4 to 18.0 at FF, by the shared clock path's credit (integration
 notes, Model check). ``make mutant-proofs`` passed on this commit.
+
+The release run's mutants check left survivors 17, 25, 30 and 97. Commit 935f456 adds a bench case
+that kills 25 and a proof that 97 is equivalent; ``signoff run --only bench,mutants`` on it gave
+28 of 30 caught (93.3%) and 19 of 20 in control, and 17, 30 and 97 are proved equivalent by
+``make mutant-proofs``.
 
 CI
 --

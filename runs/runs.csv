@@ -45,3 +45,4 @@ trial_1_2_e2_sideband_trim,routed,sign-off (slack; electrical) on trial E2 of th
 trial_1_2_f_hold_rounds,routed,sign-off (slack; electrical) and make record on trial F of the Release 1.2 recovery,0.011511,,0.0056,15,0,14301.1,77229
 release_1_2,routed,sign-off (whole run with the release bars; SIGNOFF PASS),0.011511,,0.0056,15,0,14301.1,77229
 repairs_1_3_first_layout,routed,sign-off (make record of size; placement; routing; exceptions; constrained; slack; power) on the first layout of the repaired RTL,0.01166,,0.005266,16,0,14377.5,78397
+release_1_3,routed,sign-off (whole run with the release bars; SIGNOFF PASS),0.01166,,0.005266,16,0,14377.5,78397
