@@ -212,9 +212,10 @@ while the logic behind it is in reset.
    * - ``rx_a_rst_n``, ``rx_b_rst_n``
      - the lane's own, core
      - The lane's capture valid bit and FIFO write side are held from the third edge of its clock
-       after the assertion. Our receive ready falls within six core cycles of the assertion and
-       rises once the reset has ended and both lane FIFOs have stayed empty for the 32 core
-       cycles after it. The forwarded receive clock must keep running.
+       (the fourth when the assertion meets the synchronizer's setup window) after the assertion.
+       Our receive ready falls within six core cycles of the assertion and rises once the reset
+       has ended and both lane FIFOs have stayed empty for the 32 core cycles after it. The
+       forwarded receive clock must keep running.
    * - ``mgmt_rst_n``
      - mgmt
      - The register port's mgmt side is cleared and ``reg_ack`` falls. An access that core has

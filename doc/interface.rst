@@ -671,12 +671,14 @@ core. Each reset alone does the following.
        inside are lost.
    * - ``rx_a_rst_n``
      - Clears lane A's capture valid bit and FIFO write side from the third
-       ``rx_a`` edge after its assertion. The lane A credit,
-       ready and active bits are not reset by it (they belong to core's reset).
-       Receive handling as below.
+       ``rx_a`` edge (the fourth when the assertion meets the synchronizer's
+       setup window) after its assertion. The lane A credit, ready and active
+       bits are not reset by it (they belong to core's reset). Receive handling
+       as below.
    * - ``rx_b_rst_n``
      - Clears lane B's capture valid bit and FIFO write side from the third
-       ``rx_b`` edge after its assertion. Receive handling as below.
+       ``rx_b`` edge (the fourth when the assertion meets the synchronizer's
+       setup window) after its assertion. Receive handling as below.
    * - ``mgmt_rst_n``
      - Clears the register port's mgmt side and lowers ``reg_ack``. An access
        already taken by core completes in core, with its acknowledge lost; an
@@ -695,8 +697,9 @@ Lane reset handling (either lane):
   third when it meets the synchronizer's setup window) until ready rises.
   Header slots in the half chunks that were received and then dropped are
   counted in DROP_COUNT. Half chunks that arrive on a lane from the third edge
-  of its clock after the assertion until the reset has ended are never
-  received and are not counted.
+  of its clock (the fourth when the assertion meets the synchronizer's setup
+  window) after the assertion until the reset has ended are never received
+  and are not counted.
 * A message whose header has passed the unpacker but whose data slots are cut
   off is completed with filler data slots (all zeros, chunk poison set), and
   counted in CUT_COUNT. The cut flit occupies one flit of buffer space until

@@ -475,8 +475,9 @@ Inside the block it does the following.
        then runs for 256 cycles, and our ready and active levels stay low until it ends.
    * - ``rx_a_rst_n``
      - rx_a, core
-     - holds lane A's capture valid bit and FIFO writes from the third rx edge after the
-       assertion. In core it starts the receive recovery. The side channel is not touched.
+     - holds lane A's capture valid bit and FIFO writes from the third rx edge (the fourth when
+       the assertion meets the synchronizer's setup window) after the assertion. In core it starts
+       the receive recovery. The side channel is not touched.
    * - ``rx_b_rst_n``
      - rx_b, core
      - the same for lane B, which has no side channel.
@@ -494,8 +495,9 @@ The block has two modes.
 * shift: every clock at 10 ns from its own port, ``scan_en`` and ``test_mode`` at 1. There are
   no test clock multiplexers.
 
-``test_mode`` makes every reset synchronizer pass its reset port straight through, so scan
-controls the resets. ``scan_en`` shifts every chain and opens every clock gate. Flops are
+``test_mode`` makes the core and register port reset synchronizers pass their ports straight
+through, so scan controls those resets. The lane reset synchronizers are scan flops and have no
+bypass. ``scan_en`` shifts every chain and opens every clock gate. Flops are
 replaced by scan flops after the floorplan and stitched after a first global placement into 32
 chains. Each chain stays inside one clock domain, so no lockup latch is needed, and no chain
 ends on the first stage of a synchronizer. Once the clock trees are built, the tree stage walks
